@@ -1,0 +1,436 @@
+.. ==========================================================================
+.. spec.rst : Shenyangite-ANN engine specification
+.. ==========================================================================
+
+===================================
+Shenyangite-ANN engine specification
+===================================
+
+.. sectnum::
+
+Design
+======
+
+Shenyangite-ANN is the approximate nearest-neighbour correspondence engine of a
+lidar registration accelerator. Software cuts a reference map of up to 8,192
+points into 64 leaves of 128 points under a six-level split tree. The engine
+walks each query point down the tree, bins it by leaf, and searches that leaf,
+and also the sibling leaf when the query lies within a set margin of the last
+split. For each query it returns the nearest map point that it found, by
+squared distance.
+
+The design is implemented in ASAP7 at 1.35 GHz (period 740.7 ps) at SS,
+0.63 V, 100 C with 5% OCV, with hold also met at FF. It has two sign-off levels:
+the search tile ``ann_tile``, a hardened partition placed four times, and the
+top ``ann_engine``. The top holds a north-south spine with the map, the bins,
+the results and all shared control, flanked by two columns of two tiles.
+
+Data formats
+============
+
+Every point and query travels as a 64-bit word. Coordinates are signed 16-bit
+values in two's complement. The word formats are given in the following table.
+
+=====================  ==========  ===========  ===========  ==================================================
+word                   bits 15:0   bits 31:16   bits 47:32   upper bits
+=====================  ==========  ===========  ===========  ==================================================
+point                  x           y            z            60:48 point ID, 62:61 zero, 63 valid
+query (input stream)   x           y            z            62:48 zero, 63 valid
+query entry (link)     x           y            z            58:48 query index, 59 batch parity, 60 single,
+                                                             63:61 zero
+result (output)        distance 25:0                         38:26 point ID, 49:39 query index, 62:50 zero,
+                                                             63 found
+tree node              threshold   axis 17:16                31:18 zero, one node a 32-bit lane
+=====================  ==========  ===========  ===========  ==================================================
+
+The single bit of a query entry is set when the walker made no sibling copy
+of the query, so the query has exactly one result in its batch.
+
+A result entry of the result memory is 39 bits (distance 25:0, point ID
+38:26). The empty value is all ones. A real distance never reaches the empty
+distance, because its largest value is 3 x 4095\ :sup:`2` = 50,307,075, which
+is below 2\ :sup:`26` - 1.
+
+Distance
+--------
+
+For a query q and a valid point p, each coordinate difference is taken in 17
+bits (for example dx = q.x - p.x) and its magnitude is saturated to 4,095. The
+distance is dx\ :sup:`2` + dy\ :sup:`2` + dz\ :sup:`2`, which fits in 26 bits.
+A point with bit 63 clear never wins. Between equal distances the lower point
+ID wins, in the slot and in the merge, so the result does not depend on the
+order in which tiles finish.
+
+Tree walk
+---------
+
+The 63 split planes are held in heap order as nodes 1 to 63. Node n has the
+children 2n and 2n + 1. At node n with axis a and threshold t, a query goes to
+2n when its coordinate on axis a is less than t (signed compare), else to
+2n + 1. Axis 0 is x, 1 is y, 2 is z, and the reserved value 3 compares z.
+After six levels the node number lies in 64 to 127, and the leaf is that
+number minus 64.
+
+The margin m is an unsigned 16-bit value. At the last split (the node of level
+six, numbered 32 to 63), the walker also copies the query to the sibling leaf
+(leaf XOR 1) when the magnitude of the 17-bit difference between the
+coordinate and the threshold is less than m. A margin of zero makes no copy.
+
+Result of a query
+-----------------
+
+The result of a query with bit 63 set is the (distance, ID) minimum over the
+valid points of its leaf and, when it was copied, of the sibling leaf. Found is
+set when that set holds a valid point. Otherwise, and for a query with bit 63
+clear, found is clear and the distance and ID fields are all ones. A batch
+whose first beat arrived while the map was not valid returns every result with
+found clear (section Map-valid flag).
+
+Streams
+=======
+
+Input stream
+------------
+
+Queries and the map enter on the 128-bit ``s_axis`` stream. TDEST selects the
+packet kind, TUSER marks a packet's first beat and TLAST its last beat. A
+transfer takes place at a rising edge of ``clk`` with TVALID and TREADY both
+high.
+
+=====  ===============  ======================================================
+TDEST  packet           beats
+=====  ===============  ======================================================
+0      query batch      1 to 1,024 beats, two queries a beat
+1      map packet       16 tree beats, then 4,096 point beats
+2, 3   reserved         accepted and dropped up to TLAST
+=====  ===============  ======================================================
+
+In a query batch, beat b carries query 2b in bits 63:0 and query 2b + 1 in
+bits 127:64. The query index is its position in the batch. The batch holds 2B
+queries, where B is its beat count, except that the upper lane of the last
+beat is not a query when its bit 63 is clear. Beats past the 1,024th are
+dropped up to TLAST and counted in ``DROPPED``.
+
+In a map packet, the tree beats carry 64 lanes of 32 bits, lane n in bits
+32(n mod 4) + 31 down to 32(n mod 4) of tree beat n / 4. Lane 0 bits 15:0 hold
+the margin, and lanes 1 to 63 hold the tree nodes. Point beat k carries point
+2k in bits 63:0 and point 2k + 1 in bits 127:64. Point p belongs to leaf
+p / 128. Software pads short leaves with invalid points. A map packet that
+ends early leaves the map not valid, and beats past the 4,112th are dropped up
+to TLAST.
+
+TUSER on a beat that is not the first of a packet starts a new packet, and the
+cut packet is treated as one that ended early. A map packet is held off
+(``s_axis_tready`` low while TDEST is 1) while any batch is binned or
+searched, so that the tree and the map change only between batches. A query
+batch is held off while a map packet is written into the banks.
+
+Output stream
+-------------
+
+Results leave on the 64-bit ``m_axis`` stream, one result a beat, batches in
+the order in which they arrived, and within a batch in query order. TUSER is
+set on the first beat of a batch and TLAST on its last. TVALID, once raised,
+stays high with stable data until the beat is taken. Output back-pressure
+stalls the engine and never loses a result.
+
+Register port
+=============
+
+The register port is a request/acknowledge port on ``reg_clk``. The SoC drives
+``reg_req`` high with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds
+them stable until it samples ``reg_ack`` high. ``reg_ack`` is high for exactly
+one ``reg_clk`` cycle for each access, and at that edge the access is complete.
+The SoC may present the next access in the cycle that follows. ``reg_rdata`` is
+valid with ``reg_ack`` after a read and holds its value until the next read is
+acknowledged. Addresses count 32-bit registers.
+
+The registers are listed in the following table. Reads of other addresses
+return zero and writes to them are ignored.
+
+=========  ===========  ======  ====================================================
+address    name         access  contents
+=========  ===========  ======  ====================================================
+0x000      ID           RO      0x414E_4E01
+0x001      STATUS       RO      0 map valid, 1 result memory ready, 2 map loading,
+                                3 batch binning, 4 batch searching, 5 batch draining
+0x002      CONFIG       RO      7:0 query slots a tile, 11:8 tiles (4)
+0x003      SCRATCH      RW      32 bits, reset 0
+0x004      CLEAR        WO      writing bit 0 set clears the counters below
+0x008      BATCHES_IN   RO      query batches accepted
+0x009      BATCHES_OUT  RO      batches whose last result beat was sent
+0x00A      QUERIES_IN   RO      queries accepted
+0x00B      JOBS         RO      jobs issued to tiles
+0x00C      ROUNDS       RO      rounds started on a full bin store
+0x00D      DROPPED      RO      input beats dropped
+0x040+n    NODE[n]      RO      n = 0: margin in 15:0; n = 1 to 63: node n, threshold
+                                15:0, axis 17:16
+=========  ===========  ======  ====================================================
+
+Counters are 32 bits wide, wrap, and are cleared by a core reset and by
+``CLEAR``.
+
+The access is owned by the ``reg_clk`` side. It holds the request, crosses it
+to ``clk`` by a toggle and a two-flop synchronizer, and takes the read data
+back into its own flops on the returning toggle. The request fields are held
+stable while the toggle crosses.
+
+Resets
+======
+
+Both resets are active low and both are synchronous to their own clock. Each
+passes a two-flop synchronizer that also synchronizes assertion, so every
+handshake output changes only at a clock edge.
+
+==========  ===============================================================  ==============================
+reset       what it clears                                                   minimum length
+==========  ===============================================================  ==============================
+rst_n       every flop on ``clk``, in the spine and in all four tiles, the   64 ``clk`` cycles and 5
+            tree, the map-valid flag, the counters and the core side of      ``reg_clk`` cycles, whichever
+            the register port. The map and bin macros keep their contents.   is longer
+reg_rst_n   the ``reg_clk`` side of the register port                        5 ``reg_clk`` cycles and 4
+                                                                             ``clk`` cycles
+==========  ===============================================================  ==============================
+
+While ``rst_n`` is in effect, ``s_axis_tready``, ``m_axis_tvalid`` and the
+valid and ready of every tile link are low, so no transfer is taken by logic in
+reset. The synchronized reset reaches the port handshakes and the logic behind
+them at the same edge. A packet cut by the reset is lost. An output batch cut
+by the reset is lost without TLAST.
+
+After a core reset the engine writes the empty value into every entry of both
+result macros (2,048 cycles) with ``s_axis_tready`` low. Then it drops input
+beats until one with TUSER set, so a packet cut by the reset is discarded
+whole.
+
+A core reset alone stops the core side of the register port. The ``reg_clk``
+side sees the reset through its own synchronizer, withholds the acknowledge
+of an access in flight while it lasts, and sends the access again when it
+ends, so the access completes exactly once. A write taken just before the
+reset is lost with the other core state and takes effect after it.
+
+A reset of the register port alone drops an access in flight without an
+acknowledge. Whether such a write takes effect is not specified. The core side
+sees the reset through its own synchronizer and clears its side of the
+handshake, so no access is taken twice or started by the reset.
+
+Map-valid flag
+--------------
+
+A core reset and the first beat of a map packet clear the map-valid flag. The
+last point write of a complete map packet sets it. A batch whose first beat is
+taken while the flag is clear is not searched, and each of its results has
+found clear. This keeps a batch queued behind a core reset from walking a tree
+of reset values.
+
+Operation
+=========
+
+Each batch passes three phases. The walker bins its queries while they arrive,
+the scheduler and tiles search its bins, and the drain sends its results,
+while the next batch is binned and searched.
+
+Binning
+-------
+
+The tree walker has two lanes and takes one query a lane each cycle through
+six pipelined levels. Each query gives one bin entry, and two when it is
+copied to the sibling leaf. The bin store holds 256 chunks of 16 entries in
+eight 256x128 macros, word w of chunk c in bank (c + w) mod 8 at address c, so
+one hot leaf spreads over every bank. Chunks come from a free list and return
+to it once the query feed has read them. Each leaf of each of the two batch
+tables is a linked list of chunks with its count, head and tail in flops.
+Binning sustains at least one entry a cycle whatever the leaves.
+
+When no chunk is free and the searching batch cannot free one, the walker
+stalls, the scheduler searches the binned part of the batch as a round, and
+binning resumes. Because the merge keeps the nearer answer, a batch searched
+in several rounds gives the same results.
+
+Scheduling
+----------
+
+When a batch's binning ends (or a round starts), the scheduler repeatedly
+gives the fullest remaining bin of that batch to a free tile as a job of at
+most 256 queries. Between equal counts the lower leaf goes first, and a job
+goes to the free tile with the lowest number. A job of batch k is issued only
+when the result half of its parity has been drained of batch k - 2, because
+one parity bit cannot tell batch k from batch k - 2.
+
+Search
+------
+
+A tile takes a job (leaf, count), requests its leaf, loads the 128 points into
+a free ping-pong buffer one point a cycle, and queues the job's query entries
+in its 256-entry queue. A pass streams the leaf through a systolic chain of
+``QUERY_SLOTS`` slots against up to that many queries. Each slot computes the
+distance in five pipeline stages and keeps the best (distance, ID) in a
+one-cycle compare-and-keep. At the end of a pass each slot's best leaves on the
+result link, one a cycle. Shadow queries load during the previous pass, so
+passes run back to back in about 128 + ``QUERY_SLOTS`` + 8 cycles, within the
+limit of 160. A job of more queries than slots runs several passes over one
+buffer while the other buffer loads the next job's leaf.
+
+A tile returns exactly one result for each query entry of a job. A leaf with
+no valid point gives the empty value.
+
+Leaf fetch
+----------
+
+A leaf request returns its first point at the tile port within 7 cycles when
+no other tile uses the same map bank. Counting from the edge at which the
+tile's fetch handshake is taken (edge 0), the registers are listed in the
+following table.
+
+====  =====================================================================
+edge  register
+====  =====================================================================
+1     fetch request in the link strip beside the tile
+2     fetch engine and arbiter queue in the crossbar channel
+3     granted address captured by the map bank
+4     bank word in the bank output register beside the macro
+5     bank word in the crossbar's tile word register
+6     first point, selected 4:1 from the word register, in the link strip
+7     point captured by the tile
+====  =====================================================================
+
+Each map bank has an arbiter that keeps an arrival-ordered queue of the tiles
+that request it, ties in tile order, and grants one word at a time, the
+bounded-wait queued arbitration of *Support for multiprocessor
+synchronization and resource sharing in System-On-Programmable Chips with
+SoftCores* (section 2). A tile with more words to fetch joins the back of the
+queue after each grant. With four tiles on one bank each gets a word in four
+cycles, which is one point a cycle, so a tile is never starved once its first
+word arrives.
+
+Merge and drain
+---------------
+
+The merge takes the four result links and keeps the nearer (distance, ID) for
+each query in the result half of its batch parity. The two result macros are
+interleaved by the lowest bit of the query index, and each holds two halves of
+1,024 entries. A result with the single bit set is written without a read,
+since it is its query's only result. Any other result is merged by
+read-modify-write, with forwarding between results for one query in flight.
+
+When every result of a batch is merged, the drain reads the batch in query
+order, sends it on ``m_axis``, writes the empty value back, and marks the half
+drained. The merge and the drain share the macros by arbitration. Merging into
+a half waits until its previous batch is drained.
+
+Clocks and modes
+================
+
+=========  =======================================  ==========  ==========
+name       kind                                     func        shift
+=========  =======================================  ==========  ==========
+clk        core clock                               740.7 ps    10 ns
+reg_clk    register port clock, asynchronous        5 ns        10 ns
+=========  =======================================  ==========  ==========
+
+The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 and the mode
+``shift`` holds both at 1. Uncertainty is 20 ps for setup and 8 ps for hold on
+every clock in every mode. Flip-flops use synchronous resets from the
+synchronizers, because the kit's scan flops have no asynchronous reset. Chains
+never mix clocks, so no lockup latch is needed.
+
+Ports
+=====
+
+Engine ports
+------------
+
+The ports of ``ann_engine`` are listed in the following table.
+
+==================  =====  =====  =====================================
+port                dir    width  description
+==================  =====  =====  =====================================
+clk                 in     1      core clock
+rst_n               in     1      core reset, active low
+reg_clk             in     1      register port clock
+reg_rst_n           in     1      register port reset, active low
+s_axis_tvalid       in     1      input stream
+s_axis_tready       out    1
+s_axis_tdata        in     128
+s_axis_tuser        in     1      first beat of a packet
+s_axis_tlast        in     1      last beat of a packet
+s_axis_tdest        in     2      packet kind
+m_axis_tvalid       out    1      output stream
+m_axis_tready       in     1
+m_axis_tdata        out    64     result word
+m_axis_tuser        out    1      first beat of a batch
+m_axis_tlast        out    1      last beat of a batch
+reg_req             in     1      register port
+reg_write           in     1
+reg_addr            in     10
+reg_wdata           in     32
+reg_ack             out    1
+reg_rdata           out    32
+scan_en             in     1      test
+test_mode           in     1
+scan_in             in     20     15:0 tile chains (tile t, chain c at 4t + c), 19:16 spine
+scan_out            out    20
+==================  =====  =====  =====================================
+
+Tile ports
+----------
+
+The ports of ``ann_tile`` are listed in the following table. Every tile port
+is driven by or captured in a flip-flop at the tile boundary.
+
+==================  =====  =====  ==========================================
+port                dir    width  description
+==================  =====  =====  ==========================================
+clk                 in     1      core clock
+rst_n               in     1      core reset from the spine, active low
+scan_en             in     1
+test_mode           in     1
+scan_in             in     4
+scan_out            out    4
+job_valid           in     1      job link
+job_ready           out    1
+job_leaf            in     6
+job_count           in     9      1 to 256 queries
+query_valid         in     1      query link, query entries
+query_ready         out    1
+query_data          in     64
+fetch_valid         out    1      leaf request
+fetch_ready         in     1
+fetch_leaf          out    6
+leaf_valid          in     1      leaf link, 128 points a request, in order
+leaf_ready          out    1
+leaf_data           in     64
+result_valid        out    1      result link
+result_ready        in     1
+result_data         out    52     25:0 distance, 38:26 ID, 49:39 query index,
+                                  50 batch parity, 51 single
+==================  =====  =====  ==========================================
+
+The spine sends a job's query entries on the query link in job order, exactly
+``job_count`` of them for each job. A tile raises ``fetch_valid`` only for a
+job that it has taken and for which it has a free leaf buffer. The spine sends
+exactly 128 points for each request, in order.
+
+Memories
+========
+
+All 30 memories are the kit's fakeram macros. Each stands behind a wrapper
+module with its own behavioural model, because some ship with no model or with
+one that ORs writes. A wrapper registers the macro's read data next to the
+macro, so read data appears two cycles after the address. Their timing views
+are typical only, so sign-off derates them by 10%, and every figure that rests
+on them is an estimate.
+
+==============  =================  ==============  =====  ===================
+memory          macro              size (um)       count  level
+==============  =================  ==============  =====  ===================
+map bank        fakeram7_256x256   33.25 x 84.0    8      top, leaf k in
+                                                          bank k / 8
+bin bank        fakeram_256x128    16.72 x 84.0    8      top
+result          fakeram7_2048x39   20.33 x 166.6   2      top
+leaf buffer     fakeram7_128x64    16.72 x 21.6    2      tile
+query queue     fakeram_256x64     16.72 x 42.0    1      tile
+==============  =================  ==============  =====  ===================
+
+Map word a of bank k / 8 holds points 4a' to 4a' + 3 of leaf k, where a is
+32(k mod 8) + a', point 4a' + i in bits 64i + 63 to 64i.

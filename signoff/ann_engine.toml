@@ -1,0 +1,63 @@
+# ==========================================================================
+# ann_engine.toml : sign-off configuration of the engine top
+# ==========================================================================
+
+include = "signoff/ann_engine.limits.toml"
+design = "designs/ann_engine.json"
+patience = 3
+
+[files]
+synth = "build/ann_engine/synth/ann_engine.v"
+def   = "build/ann_engine/final/ann_engine.def"
+gds   = "build/ann_engine/final/ann_engine.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ann_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ann_engine_shift.sdc"]
+
+# hardened tile, views from its own flow
+[[macro]]
+name = "ann_tile"
+lef  = "build/ann_tile/views/ann_tile.lef"
+gds  = "build/ann_tile/final/ann_tile.gds"
+lib  = { slow = "build/ann_tile/views/ann_tile_SS.lib", typical = "build/ann_tile/views/ann_tile_TT.lib", fast = "build/ann_tile/views/ann_tile_FF.lib" }
+
+# memories
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["model/sram/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["model/sram/fakeram7_2048x39.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["model/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+# resets, each into its own synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "both resets come from outside and pass a two-flop synchronizer"
+
+# scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched in the layout flow"

@@ -1,0 +1,48 @@
+# ==========================================================================
+# ann_tile.toml : sign-off configuration of the search tile
+# ==========================================================================
+
+include = "signoff/ann_tile.limits.toml"
+design = "designs/ann_tile.json"
+
+[files]
+synth = "build/ann_tile/synth/ann_tile.v"
+def   = "build/ann_tile/final/ann_tile.def"
+gds   = "build/ann_tile/final/ann_tile.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ann_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ann_tile_shift.sdc"]
+
+# memories
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["model/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+# tile port budgets, first plan: 60% of the period outside
+[[timing.port]]
+name      = ["job_*", "query_*", "fetch_*", "leaf_*", "result_*"]
+modes     = ["func"]
+input_ns  = [-0.075, 0.444]
+output_ns = [-0.120, 0.444]
+
+[[timing.port]]
+name   = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched in the layout flow"
