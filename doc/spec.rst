@@ -2,9 +2,9 @@
 .. spec.rst : Shenyangite-ANN engine specification
 .. ==========================================================================
 
-===================================
+====================================
 Shenyangite-ANN engine specification
-===================================
+====================================
 
 .. sectnum::
 
@@ -31,17 +31,21 @@ Data formats
 Every point and query travels as a 64-bit word. Coordinates are signed 16-bit
 values in two's complement. The word formats are given in the following table.
 
-=====================  ==========  ===========  ===========  ==================================================
-word                   bits 15:0   bits 31:16   bits 47:32   upper bits
-=====================  ==========  ===========  ===========  ==================================================
-point                  x           y            z            60:48 point ID, 62:61 zero, 63 valid
-query (input stream)   x           y            z            62:48 zero, 63 valid
-query entry (link)     x           y            z            58:48 query index, 59 batch parity, 60 single,
-                                                             63:61 zero
-result (output)        distance 25:0                         38:26 point ID, 49:39 query index, 62:50 zero,
-                                                             63 found
-tree node              threshold   axis 17:16                31:18 zero, one node a 32-bit lane
-=====================  ==========  ===========  ===========  ==================================================
++----------------------+------------+-------------+-------------+----------------------------------------------+
+| word                 | bits 15:0  | bits 31:16  | bits 47:32  | upper bits                                   |
++======================+============+=============+=============+==============================================+
+| point                | x          | y           | z           | 60:48 point ID, 62:61 zero, 63 valid         |
++----------------------+------------+-------------+-------------+----------------------------------------------+
+| query (input stream) | x          | y           | z           | 62:48 zero, 63 valid                         |
++----------------------+------------+-------------+-------------+----------------------------------------------+
+| query entry (link)   | x          | y           | z           | 58:48 query index, 59 batch parity,          |
+|                      |            |             |             | 60 single, 63:61 zero                        |
++----------------------+------------+-------------+-------------+----------------------------------------------+
+| result (output)      | 25:0 distance, 38:26 point ID, 49:39 query index, 62:50 zero, 63 found                |
++----------------------+------------+-------------+-------------+----------------------------------------------+
+| tree node            | threshold  | axis 17:16, |             | one node a 32-bit lane                       |
+|                      |            | 31:18 zero  |             |                                              |
++----------------------+------------+-------------+-------------+----------------------------------------------+
 
 The single bit of a query entry is set when the walker made no sibling copy
 of the query, so the query has exactly one result in its batch.
@@ -146,7 +150,8 @@ valid with ``reg_ack`` after a read and holds its value until the next read is
 acknowledged. Addresses count 32-bit registers.
 
 The registers are listed in the following table. Reads of other addresses
-return zero and writes to them are ignored.
+and of ``CLEAR`` return zero. Writes to other addresses and to read-only
+registers are ignored.
 
 =========  ===========  ======  ====================================================
 address    name         access  contents
@@ -168,7 +173,9 @@ address    name         access  contents
 =========  ===========  ======  ====================================================
 
 Counters are 32 bits wide, wrap, and are cleared by a core reset and by
-``CLEAR``.
+``CLEAR``. An event in the cycle at which a ``CLEAR`` takes effect may be
+counted or lost. A read of ``NODE[n]`` while a map packet is taken returns the
+old or the new node, and after a core reset it returns zero.
 
 The access is owned by the ``reg_clk`` side. It holds the request, crosses it
 to ``clk`` by a toggle and a two-flop synchronizer, and takes the read data
@@ -178,9 +185,9 @@ stable while the toggle crosses.
 Resets
 ======
 
-Both resets are active low and both are synchronous to their own clock. Each
-passes a two-flop synchronizer that also synchronizes assertion, so every
-handshake output changes only at a clock edge.
+Both resets are active low and can be asserted and released at any time. Each
+passes a two-flop synchronizer on its own clock that synchronizes assertion as
+well as release, so every handshake output changes only at a clock edge.
 
 ==========  ===============================================================  ==============================
 reset       what it clears                                                   minimum length
@@ -301,7 +308,8 @@ synchronization and resource sharing in System-On-Programmable Chips with
 SoftCores* (section 2). A tile with more words to fetch joins the back of the
 queue after each grant. With four tiles on one bank each gets a word in four
 cycles, which is one point a cycle, so a tile is never starved once its first
-word arrives.
+word arrives. A tile waits for at most three grants to other tiles before each
+of its words.
 
 Merge and drain
 ---------------
@@ -406,10 +414,16 @@ result_data         out    52     25:0 distance, 38:26 ID, 49:39 query index,
                                   50 batch parity, 51 single
 ==================  =====  =====  ==========================================
 
-The spine sends a job's query entries on the query link in job order, exactly
-``job_count`` of them for each job. A tile raises ``fetch_valid`` only for a
+Every tile link follows the rule of the streams: a transfer takes place at a
+rising edge of ``clk`` with valid and ready both high, and valid, once raised,
+stays high with stable data until the transfer. The spine sends a job on the
+job link before its query entries, and sends the entries on the query link in
+job order, exactly ``job_count`` of them for each job. A tile may hold
+``query_ready`` low until it has taken the job. The results of a job leave in
+any order, because each carries its query index and batch parity. A tile raises ``fetch_valid`` only for a
 job that it has taken and for which it has a free leaf buffer. The spine sends
-exactly 128 points for each request, in order.
+exactly 128 points for each request, in order, and serves a tile's requests
+in the order in which it took them.
 
 Memories
 ========
@@ -434,3 +448,334 @@ query queue     fakeram_256x64     16.72 x 42.0    1      tile
 
 Map word a of bank k / 8 holds points 4a' to 4a' + 3 of leaf k, where a is
 32(k mod 8) + a', point 4a' + i in bits 64i + 63 to 64i.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The engine is a near-square rectangle of about 375 x 430 um (section Spine and
+engine outline). Two columns of two tiles flank a north-south spine, with the
+tiles' pin edges facing the spine. The tiles are placed as in the following
+table, which is also their crossbar order.
+
+====  ==========  ===========
+tile  position    orientation
+====  ==========  ===========
+0     south-west  R0
+1     north-west  R0
+2     south-east  MY
+3     north-east  MY
+====  ==========  ===========
+
+The east tiles are mirrored, so one abstract serves all four. Channels between
+tiles, and between a tile and the spine, are at most 10 um wide. Both streams
+and the register port are on the south edge in the NoC bridge's pin order,
+which will be frozen with the outline. Scan and test ports are on the north
+edge.
+
+Tile
+----
+
+Each tile is about 80 x 205 um (section Tile outline). Its three macros stand
+along its outer edge with their pins facing inward. The slot chain folds
+between the macros and the port edge, with the first slot near the leaf
+buffers and the last near the result port. The ports occupy the middle of the
+spine edge, grouped in crossbar order.
+
+Spine
+-----
+
+The spine is about 195 um wide. Its columns, from west to east, are listed in
+the following table.
+
+=================  ===================================================  =============  ==========
+column             contents                                             orientation    width (um)
+=================  ===================================================  =============  ==========
+west link strip    link registers of tiles 0 and 1                                     rest
+west macro column  three bin banks, a result macro at the south end     R0, pins west  20.33
+west map column    map banks 0 to 3 from the south, a bin bank at the   MY, pins east  33.25
+                   north end
+crossbar channel   bank output registers beside the macros, fetch                      rest
+                   engines, bank arbiters and tile word registers in
+                   the middle, walker, bin writer and input stream
+                   logic at the south end
+east map column    map banks 4 to 7 from the south, a bin bank at the   R0, pins west  33.25
+                   north end
+east macro column  three bin banks, a result macro at the south end     MY, pins east  20.33
+east link strip    link registers of tiles 2 and 3                                     rest
+=================  ===================================================  =============  ==========
+
+The result macros stand at the south, near the output stream.
+
+Layers and power
+----------------
+
+Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's
+power grid, which reaches each tile's M6 power pins.
+
+Sizes and margins
+=================
+
+The figures in this section are derived from the ones above. Those that rest
+on the typical-only SRAM views, on the assumed cell area or on the planned pass
+length are estimates until a run measures them.
+
+Pass cycles
+-----------
+
+A pass streams the 128 points of a leaf into the slot chain, one a cycle. The
+last point needs ``QUERY_SLOTS`` cycles to reach the last slot, and the
+pipeline adds 8 cycles: two for the leaf buffer read through its wrapper, five
+distance stages and the compare-and-keep. Because shadow queries load during
+the previous pass, passes follow each other at this spacing. The pass length
+at the ends of the accepted range is given in the following table.
+
+===========  ===========  ====================
+query slots  pass cycles  margin to 160 cycles
+===========  ===========  ====================
+8            144          16
+16           152          8
+===========  ===========  ====================
+
+These are planning figures. The tile testbench measures the longest pass it
+sees (``FIGURE pass_cycles``).
+
+Throughput
+----------
+
+With full bins every pass carries ``QUERY_SLOTS`` query-leaf pairs. At 16 slots
+four tiles retire 4 x 16 / 152 = 0.421 pairs a cycle, against 0.4 required
+(estimate).
+
+The requirement scales with the slots. Four tiles must each finish
+``QUERY_SLOTS`` pairs within 160 cycles, which is ``QUERY_SLOTS`` / 40 pairs a
+cycle, or 25 x ``QUERY_SLOTS`` pairs in a thousand cycles. The sustained
+workload of the engine testbench is therefore held to
+
+    throughput_ratio = pairs_per_kcycle / (25 x query_slots) >= 1
+
+and the derived rate gives 421 / 400 = 1.05 at 16 slots (estimate).
+
+The paths that feed the tiles keep up with that rate, as the following table
+shows for 16 slots.
+
+======================  =========================================  ==========================================
+path                    capacity                                   demand
+======================  =========================================  ==========================================
+stream and walker       two queries a cycle, binning at least one  0.421 entries a cycle
+                        entry a cycle
+query link of a tile    one entry a cycle                          16 entries a pass of 152 cycles
+result link of a tile   one result a cycle                         16 results a pass of 152 cycles
+leaf load of a job      128 points one a cycle, after 7 cycles     hidden behind one pass of 152 cycles
+                        (at most 3 more with four tiles on a
+                        bank)
+result macros           section Result-memory bandwidth
+======================  =========================================  ==========================================
+
+Result-memory bandwidth
+-----------------------
+
+Each result macro is single-port and makes one access a cycle. The cost of
+each kind of access is listed in the following table.
+
+=============================  ==================================
+access                         cost on its macro
+=============================  ==================================
+merge of a result, single set  one write
+merge of any other result      one read and one write
+drain of a query               one read and one write-back
+=============================  ==================================
+
+The macros are interleaved by the lowest bit of the query index, and the drain
+goes in query order. A drain of d beats a cycle therefore takes d accesses a
+cycle of each macro, and it can go no faster than the busier macro allows.
+
+The load is worst when the index parity follows the leaf, so that all four
+tiles feed one macro at a time. Take a batch of 2,048 queries without sibling
+copies, the even queries in 16 leaves of 64 entries and the odd queries in 32
+leaves of 32. The scheduler issues the fuller even bins first, so for the first
+half of the search every result goes to one macro, and for the second half to
+the other. At the derived rate a half lasts 1,024 / 0.421 = 2,432 cycles. In
+that time the drain of the previous batch must send half of its 2,048 beats,
+which costs 1,024 accesses of each macro. The loaded macro's budget for one
+half is given in the following table (estimates).
+
+====================  ===============  ===============  ===============  =================================
+case                  merge accesses   cycles left for  drain accesses   outcome
+                                       the drain        needed
+====================  ===============  ===============  ===============  =================================
+without single bit    2,048            384              1,024            half takes 3,072 cycles,
+                                                                         0.333 pairs a cycle
+with single bit       1,024            1,408            1,024            meets, 384 cycles to spare
+====================  ===============  ===============  ===============  =================================
+
+Without the single bit this batch falls below the required rate under any
+arbitration, so results of queries without a sibling copy are written without
+a read.
+
+The single bit does not help a batch in which every query has a sibling copy.
+With the same parity pattern each half then brings 2,048 read-modify-writes and
+1,024 drain accesses to one macro, 5,120 cycles, so 4,096 pairs take 10,240
+cycles. That is exactly 0.400 pairs a cycle (estimate), with no margin, and it
+holds only if the merge and the drain leave no macro cycle idle while either
+of them waits.
+
+Leaf-load budget
+----------------
+
+The leaf load has the longest route in the engine. Its worst case runs from map
+bank 0, at the south end of the west map column, to tile 3's port in the middle
+of its spine edge, about 320 um from the south edge. The fetch engines, the
+bank arbiters and the tile word registers stand in the middle of the crossbar
+channel, at about half the height of the outline, so every long hop runs to or
+from there. The worst route of each edge of section Leaf fetch is estimated
+from the outline in the following table.
+
+====  ======================================================  ================
+edge  hop                                                     route (um)
+====  ======================================================  ================
+1     tile 3's fetch port to the east link strip              under 20
+2     link strip to the arbiter in mid-channel                about 200
+3     arbiter to map bank 0's address pins                    about 200
+4     macro to the bank output register beside it             under 20
+5     bank output register to the tile word register          about 200
+6     tile word register through the 4:1 select to the        about 200
+      east link strip
+7     link strip across the channel to tile 3's capture       under 20
+====  ======================================================  ================
+
+The data route from bank 0 to tile 3's port sums to about 450 um with the
+detours around the macros, and no edge carries more than about 200 um of it,
+within the budget of about 250 um for one cycle. Placed timing of each hop and
+the flat run of all four instances at SS replace these estimates.
+
+Tile outline
+------------
+
+The tile area rests on an assumed mean cell area, taken from the kit's cell
+sizes in the following table.
+
+=======================  ==========
+cell                     area (um2)
+=======================  ==========
+SDFHx1 (scan flop)       0.365
+DFFHQNx1                 0.292
+FAx1                     0.204
+XOR2xp5                  0.131
+NAND2xp5                 0.058
+INVx1                    0.044
+=======================  ==========
+
+With about one scan flop in five cells and about 0.06 um2 for the rest, the
+mean is about 0.12 um2 a cell. This is an estimate, to be replaced by the cell
+area of the first synthesis.
+
+The tile's 72,000 cells then take 72,000 x 0.12 = 8,640 um2. Its macros take
+2 x 16.72 x 21.6 + 16.72 x 42.0 = 1,424.5 um2. At 62% utilization (cells and
+macros over the core) the core needs 10,064.5 / 0.62 = 16,233 um2, which is
+80 x 203 um at the width that the engine outline allows. The tile is planned
+at about 80 x 205 um (estimate). The macro column along its outer edge is
+2 x 21.6 + 42.0 = 85.2 um high, well within the tile's height.
+
+Spine and engine outline
+------------------------
+
+The spine's height is set by its macro columns. A macro column holds three bin
+banks and a result macro, 3 x 84 + 166.6 = 418.6 um. A map column holds four
+map banks and a bin bank, 4 x 84 + 84 = 420.0 um. An outline of about 430 um
+leaves 11.4 and 10.0 um for the core margin and the halos at the column ends.
+
+Across the spine the macros take 2 x 20.33 + 2 x 33.25 = 107.16 um of the
+195 um, leaving 87.84 um for the two link strips and the crossbar channel. The
+spine's macros cover 8 x 2,793.0 + 8 x 1,404.5 + 2 x 3,387.0 = 40,353.8 um2,
+and the top's 32,000 cells at 0.12 um2 take 3,840 um2, so the spine is filled
+to (40,353.8 + 3,840) / (195 x 430) = 52.7% (estimate).
+
+The engine's width is 2 x 80 + 2 x 10 + 195 = 375 um. Its height is the
+spine's 430 um, since two tiles and their channel need only
+2 x 205 + 10 = 420 um.
+
+Clocks and port budgets
+-----------------------
+
+Every port budget counts from the mean clock arrival at the port registers.
+The time left inside the block is the period less the outside delay and the
+setup uncertainty, as in the following table.
+
+====================  =======  ==============  ===========================
+interface             clock    outside (max)   inside
+====================  =======  ==============  ===========================
+streams               clk      300 ps          740.7 - 300 - 20 = 420.7 ps
+register port         reg_clk  2.5 ns          5.0 - 2.5 - 0.02 = 2.48 ns
+tile ports, first     clk      444 ps          740.7 - 444 - 20 = 276.7 ps
+====================  =======  ==============  ===========================
+
+The first tile budget gives 60% of the period to the outside
+(0.6 x 740.7 = 444.4 ps). Its minimum delays come from hold. A link strip to
+tile register hop has about 45 ps of hold margin at FF (estimate), and the skew
+allowed across the levels is 120 ps, so the inputs get 45 - 120 = -75 ps and
+the outputs the whole skew, -120 ps. Each tile pads its own ports for them. The
+tile is rebudgeted once from the flat run of all four instances with extracted
+parasitics, and the final budget table replaces these values. The top's clock
+tree is balanced to the tile's insertion delay to keep the skew across levels
+within 120 ps.
+
+IR drop
+-------
+
+The static IR drop limit of 3% a rail is shared between the levels, because
+their drops add. The tile's drop runs from its M6 power pins to its cells, and
+the top's from the M8 and M9 grid to the tile pins and the spine's cells. The
+top carries the current of the spine and all four tiles across the whole
+outline, so it takes the larger share. The shares at the SS supply of 0.63 V
+are given in the following table.
+
+=====  =====  ===========  ===================================================
+level  share  drop (mV)    macro load
+=====  =====  ===========  ===================================================
+tile   1.0%   6.3          two leaf buffers and the query queue at 1.5 mW,
+                           4.5 mW
+top    2.0%   12.6         eight map banks and two result macros at 3 mW, eight
+                           bin banks at 1.5 mW, 42 mW, and each tile at the
+                           power of its own run
+=====  =====  ===========  ===================================================
+
+In the top's IR run the sign-off command loads each hardened tile with the
+power of the tile's own run, so the tiles' full current is part of the top's
+figure. The first IR run of the top confirms this.
+
+Reset lengths
+-------------
+
+A reset must last until every synchronizer that carries it has passed it on and
+the logic behind has spent one edge in reset. An asynchronous edge can miss the
+first clock edge that follows it, so one edge is counted for its arrival. The
+terms of each minimum length in section Resets are listed in the following
+table.
+
+=========  =============  =======  ====================================================  =====
+reset      side           clock    terms                                                 edges
+=========  =============  =======  ====================================================  =====
+rst_n      core           clk      arrival 1, two synchronizer flops 2, output flop 1,   7
+                                   tile reset register and tile boundary flop 2, one
+                                   edge in reset 1
+rst_n      register port  reg_clk  arrival 1, two synchronizer flops 2, register         5
+                                   behind them 1, one edge at which the acknowledge is
+                                   withheld and the access marked to be sent again 1
+reg_rst_n  register port  reg_clk  arrival 1, two synchronizer flops 2, output flop 1,   5
+                                   one edge in reset 1
+reg_rst_n  core           clk      arrival 1, two synchronizer flops 2, one edge at      4
+                                   which the core side clears its side of the
+                                   handshake 1
+=========  =============  =======  ====================================================  =====
+
+The core reset must also be seen by the ``reg_clk`` side, or an access in
+flight would be lost on the core side while the ``reg_clk`` side waits for it.
+At the nominal clocks those 5 ``reg_clk`` cycles are 25 ns, or 33.8 ``clk``
+cycles. A core reset of 64 ``clk`` cycles (47.4 ns) covers the 7 ``clk`` edges
+and the 25 ns with almost two to one margin, and the second term of the rule
+keeps the ``reg_clk`` side covered when ``reg_clk`` runs slower than 200 MHz. The
+result memory is initialized after the release, so its 2,048 cycles are not
+part of the length.

@@ -1,0 +1,199 @@
+.. ==========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ==========================================================================
+
+======================================
+Shenyangite-ANN engine design review
+======================================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, clocks and power, and the design's own hazards. A
+second review worked the fixed plan again. The findings, and how the
+specification now settles each one, are listed in the following table. Rows
+R1 to R10 come from the first review, R11 to R15 from the second, and R16 and
+R17 were found while deriving the sizes of the specification.
+
+Engine runs are those of the engine testbench (tb/ann_engine_tb.sv), tile
+runs those of the tile testbench (tb/ann_tile_tb.sv). A status of planned
+means that the test or run does not exist yet or has not been recorded, and
+open means that no fix and no test are decided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 18 5
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A leaf load without contention took 8 edges, because the register at
+       each macro output was missing from the 7-edge table. The worst route,
+       map bank 0 to tile 3's port, is about 450 um, not 300 um.
+     - high
+     - The 4:1 point select moved between the mid-channel tile word register
+       and the link strip register, giving the edges of section Leaf fetch.
+     - leaf-fetch testbench (tb/leaf_fetch_tb.sv) and the RTL assertion of
+       the first-point latency, placed and flat timing of each hop at SS
+     - planned
+   * - R2
+     - Back-to-back batches of 2,048 queries with full bins left the tiles idle
+       while the next batch was binned, because chunks were freed only after a
+       whole search. The rate fell to about 0.34 pairs a cycle, and a rate
+       measured from the last query beat hid it.
+     - high
+     - Chunks return to a free list when read, the bin store keeps tables for
+       two batches, and the batch parity travels in the entry and the result.
+       The rate is measured in steady state.
+     - engine run workload (``throughput_ratio`` at least 1)
+     - planned
+   * - R3
+     - After power-up or a core reset in mid-batch the result memory held old
+       entries, which have no valid bit, so the first merge kept a stale
+       nearer distance and reported it as found.
+     - high
+     - The result memory is written with the empty value after every core
+       reset, before a query batch is accepted.
+     - engine runs core_reset (from a random start state) and random
+     - planned
+   * - R4
+     - With every query in one leaf, a chunk lay in one single-port bank, so
+       16 entries took 24 bank cycles, 0.67 queries a cycle against the 2
+       that the stream delivers.
+     - medium
+     - Word w of chunk c is placed in bank (c + w) mod 8.
+     - engine run hot_leaf
+     - planned
+   * - R5
+     - Split planes written on the register port while a batch was walked, or
+       a map packet taken before the scheduler started, had queries binned by
+       one tree searched in another map.
+     - medium
+     - Planes and margin travel at the head of the map packet, and a map
+       packet is held off while any batch is binned or searched.
+     - engine run map_behind_batch
+     - planned
+   * - R6
+     - A register read in flight when the core reset fell alone gave torn read
+       data, or ran twice and put every later acknowledge one access off.
+     - high
+     - The ``reg_clk`` side owns the access and its read data, sees the core
+       reset through its own synchronizer, withholds the acknowledge and
+       completes the access exactly once after the reset.
+     - engine runs core_reset (reset in each phase of an access) and reg_port
+       (register port reset alone)
+     - planned
+   * - R7
+     - With ``m_axis_tready`` low during the drain of batch k while batches
+       k + 1 and k + 2 were searched, batch k + 2 merged into the undrained
+       half of batch k and corrupted both.
+     - high
+     - Each result half has a drained flag, and no batch merges into a half
+       before it is drained, so back-pressure stalls the engine.
+     - engine run backpressure
+     - planned
+   * - R8
+     - A core reset in mid-packet let a synchronously reset
+       ``s_axis_tready`` take a beat at the reset edge, the rest of the packet
+       was taken as a new packet, and an output packet cut by the reset had no
+       TLAST.
+     - medium
+     - Stream handshakes are low from reset assertion, TUSER marks first beats
+       on both streams, and after a core reset the input drops beats until a
+       marked one.
+     - engine run core_reset
+     - planned
+   * - R9
+     - A 12-bit square and its carry-propagate add in one stage took about
+       625 ps of LVT logic, which with flop and margins exceeds 740.7 ps and
+       closes only with SLVT beyond 25%.
+     - medium
+     - The distance takes five pipeline stages, with partial products reduced
+       to carry-save form in one and the three squares added by one adder in
+       the next.
+     - tile run workload (``pass_cycles``), placed timing of the tile at SS,
+       the SLVT share script
+     - planned
+   * - R10
+     - A link strip to tile register hop has about 45 ps of hold margin at
+       FF, so the 120 ps of skew allowed across levels could break hold in any
+       instance, and a single 444 ps budget gave the tile's own run no hold to
+       fix.
+     - medium
+     - Tile budgets carry minimum delays, and each tile pads its own ports.
+       The tile is rebudgeted once from the flat run.
+     - flat timing of all four instances at SS and FF with extracted
+       parasitics, budget table for each port group and instance
+     - planned
+   * - R11
+     - One parity bit cannot tell batch n from batch n + 2. With 256 queries of
+       batch n in one leaf and one query in each of batches n + 1 and n + 2,
+       batch n + 2 could merge into the half of batch n before it was
+       drained.
+     - high
+     - No job of batch k is issued until its result half is drained of batch
+       k - 2.
+     - engine run parity_n2
+     - planned
+   * - R12
+     - The top's IR check could leave out the current of the tiles.
+     - medium
+     - No change. In the top's IR run the sign-off command loads a hardened
+       block with the power of its own run, so each tile counts with its full
+       power.
+     - IR-drop run of the sign-off command at the top, which confirms the
+       load
+     - planned
+   * - R13
+     - An asynchronous reset assertion could change the stream handshakes
+       inside the adjacent bridge's setup window.
+     - medium
+     - Both resets are synchronized on assertion as well as release, and the
+       port handshakes fall at a clock edge together with the logic behind
+       them. The latency is part of the minimum reset length.
+     - engine run core_reset, the SDC (no asynchronous path to a port)
+     - planned
+   * - R14
+     - Batches queued behind a core reset were searched with the reset values
+       of the split planes.
+     - high
+     - The map-valid flag marks such a batch, and its results have found
+       clear.
+     - engine run core_reset
+     - planned
+   * - R15
+     - When the query index parity follows the leaf, all tiles merge into one
+       result macro at a time, and the drain fell to 0.333 pairs a cycle
+       (section Result-memory bandwidth).
+     - medium
+     - The single bit (query entry bit 60, result link bit 51) marks a query
+       without a sibling copy, whose result is written without a read.
+     - engine run merge_single
+     - planned
+   * - R16
+     - With every query copied to its sibling and the parity following the
+       leaf, the result macros bound the engine at exactly 0.400 pairs a cycle,
+       with no margin (section Result-memory bandwidth).
+     - low
+     - None yet. It meets the requirement only if the merge and the drain
+       leave no macro cycle idle while either waits.
+     - no run, since merge_single covers only the case without copies
+     - open
+   * - R17
+     - The rule that ``s_axis_tready`` is low while TDEST is 1 needs a path
+       from the ``s_axis_tdest`` port to the ``s_axis_tready`` port, which has
+       740.7 - 300 - 300 - 20 = 120.7 ps. A registered ready instead takes the
+       beats that the input registers can hold before it falls.
+     - medium
+     - None yet. The specification must state the rule at the port either
+       way.
+     - engine run map_behind_batch, once the rule is settled
+     - open
