@@ -28,14 +28,19 @@ module slot_distance (
     logic [2:0][11:0] magnitude_q;
     logic [2:0][25:0] square_sum;
     logic [2:0][25:0] square_carry;
+    logic [2:0][21:0] square_sum_high_q;
+    logic [2:0]       square_sum_low_q;
+    logic [2:0][11:0] square_carry_mid_q;
+    logic [2:0]       square_carry_low_q;
+    logic [2:0]       square_carry_high_q;
     logic [2:0][25:0] square_sum_q;
     logic [2:0][25:0] square_carry_q;
     logic [3:0][25:0] merge;
     logic [2:0][25:0] merge_last;
     logic [25:0]      total_sum;
     logic [25:0]      total_carry;
-    logic [25:0]      total_sum_q;
-    logic [25:0]      total_carry_q;
+    logic [24:0]      total_sum_q;
+    logic [25:4]      total_carry_q;
     logic [3:0][12:0] id_stage;
     logic [3:0]       valid_stage;
     logic [3:0]       first_stage;
@@ -81,9 +86,23 @@ module slot_distance (
         );
     end
 
+    // Bits that the folded tree always leaves at zero are not registered.
+    // A square of 12 bits fits in 24, and bit 1 of a square is zero.
     always_ff @(posedge clk) begin
-        square_sum_q <= square_sum;
-        square_carry_q <= square_carry;
+        for (int a = 0; a < 3; a++) begin
+            square_sum_high_q[a] <= square_sum[a][23:2];
+            square_sum_low_q[a] <= square_sum[a][0];
+            square_carry_mid_q[a] <= square_carry[a][20:9];
+            square_carry_low_q[a] <= square_carry[a][7];
+            square_carry_high_q[a] <= square_carry[a][22];
+        end
+    end
+
+    always_comb begin
+        for (int a = 0; a < 3; a++) begin
+            square_sum_q[a] = {2'b00, square_sum_high_q[a], 1'b0, square_sum_low_q[a]};
+            square_carry_q[a] = {3'b000, square_carry_high_q[a], 1'b0, square_carry_mid_q[a], 1'b0, square_carry_low_q[a], 7'b0000000};
+        end
     end
 
     // ----------------------------------------------------------------------
@@ -103,8 +122,8 @@ module slot_distance (
     end
 
     always_ff @(posedge clk) begin
-        total_sum_q <= total_sum;
-        total_carry_q <= total_carry;
+        total_sum_q <= total_sum[24:0];
+        total_carry_q <= total_carry[25:4];
     end
 
     // ----------------------------------------------------------------------
@@ -112,7 +131,7 @@ module slot_distance (
     // ----------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        distance <= total_sum_q + total_carry_q;
+        distance <= {1'b0, total_sum_q} + {total_carry_q, 4'b0000};
     end
 
     // point tags along the stages
