@@ -42,14 +42,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload",
+      "+test=full",
+      "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=edge +seed=4",
-      "+test=reset +seed=5",
-      "+test=backpressure +seed=6",
-      "+test=queue +seed=7"
-    ]
+      "+test=edge",
+      "+test=queue +seed=5",
+      "+test=reset +seed=3",
+      "+test=reset +seed=7",
+      "+test=reset +seed=11",
+      "+test=backpressure +seed=4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ann_model_pkg.sv",

@@ -125,9 +125,11 @@ to TLAST.
 
 TUSER on a beat that is not the first of a packet starts a new packet, and the
 cut packet is treated as one that ended early. A map packet is held off
-(``s_axis_tready`` low while TDEST is 1) while any batch is binned or
-searched, so that the tree and the map change only between batches. A query
-batch is held off while a map packet is written into the banks.
+while any batch is binned or searched, so that the tree and the map change
+only between batches. Because ``s_axis_tready`` comes from a flop, up to two
+beats of a held packet can enter the input buffer before ``s_axis_tready``
+falls. They wait there and are not written. A query batch is held off while a
+map packet is written into the banks.
 
 Output stream
 -------------
@@ -192,9 +194,10 @@ well as release, so every handshake output changes only at a clock edge.
 ==========  ===============================================================  ==============================
 reset       what it clears                                                   minimum length
 ==========  ===============================================================  ==============================
-rst_n       every flop on ``clk``, in the spine and in all four tiles, the   64 ``clk`` cycles and 5
-            tree, the map-valid flag, the counters and the core side of      ``reg_clk`` cycles, whichever
-            the register port. The map and bin macros keep their contents.   is longer
+rst_n       every control flop on ``clk``, in the spine and in all four      64 ``clk`` cycles and 5
+            tiles, the tree, the map-valid flag, the counters and the core   ``reg_clk`` cycles, whichever
+            side of the register port. Data registers behind a valid flag    is longer
+            and the macros keep their contents.
 reg_rst_n   the ``reg_clk`` side of the register port                        5 ``reg_clk`` cycles and 4
                                                                              ``clk`` cycles
 ==========  ===============================================================  ==============================
@@ -246,8 +249,14 @@ copied to the sibling leaf. The bin store holds 256 chunks of 16 entries in
 eight 256x128 macros, word w of chunk c in bank (c + w) mod 8 at address c, so
 one hot leaf spreads over every bank. Chunks come from a free list and return
 to it once the query feed has read them. Each leaf of each of the two batch
-tables is a linked list of chunks with its count, head and tail in flops.
-Binning sustains at least one entry a cycle whatever the leaves.
+tables is a linked list of chunks with its count and tail in flops. Each
+chunk's first word holds a link to the previous chunk of its leaf in the
+spare bits 63:61 and 59 of both entries, and the query feed restores the
+parity bit from the job. A job reads its bin from the tail back. Binning
+sustains one entry a cycle for a single hot leaf and for leaves spread
+evenly: the beats of a batch of E entries are all taken within E + 32 cycles
+of its first beat, the 32 cycles covering the walker and bin-store pipeline. A sequence that puts every write on one bank can bring it down to two
+thirds of an entry a cycle.
 
 When no chunk is free and the searching batch cannot free one, the walker
 stalls, the scheduler searches the binned part of the batch as a round, and
