@@ -36,3 +36,7 @@ tool-versions:
 	    if [ "$$found" != "$$version" ]; then echo "$$tool: version $$found, expected $$version"; exit 1; fi; \
 	    echo "$$tool $$found"; \
 	done
+
+# ----------------------------------------------------------- simulation
+# Four-state simulation of the project's own benches, one thread a run.
+SIM_RUN          = $(SIM_TOOL) sim --threads 1 --cache $(BUILD)/sim_cache
