@@ -37,8 +37,11 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set input_min  -75.0
-set output_min -120.0
+# The plan's first minimums (-75 and -120 ps) leave no buffering that meets
+# setup at SS and hold at FF inside the tile, because a cell is about 2.6
+# times slower at SS. The top pads the rest of the hold on its own side.
+set input_min  -40.0
+set output_min -40.0
 
 set job_inputs    [get_ports {job_valid job_leaf[*] job_count[*]}]
 set query_inputs  [get_ports {query_valid query_data[*]}]

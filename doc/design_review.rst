@@ -16,8 +16,9 @@ through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, clocks and power, and the design's own hazards. A
 second review worked the fixed plan again. The findings, and how the
 specification now settles each one, are listed in the following table. Rows
-R1 to R10 come from the first review, R11 to R15 from the second, and R16 and
-R17 were found while deriving the sizes of the specification.
+R1 to R10 come from the first review, R11 to R15 from the second, and R16 to
+R19 were found while deriving the sizes of the specification and in the first
+RTL and layout runs.
 
 Engine runs are those of the engine testbench (tb/ann_engine_tb.sv), tile
 runs those of the tile testbench (tb/ann_tile_tb.sv). A status of planned
@@ -193,7 +194,31 @@ open means that no fix and no test are decided.
        740.7 - 300 - 300 - 20 = 120.7 ps. A registered ready instead takes the
        beats that the input registers can hold before it falls.
      - medium
-     - None yet. The specification must state the rule at the port either
-       way.
-     - engine run map_behind_batch, once the rule is settled
+     - The specification now states the rule at the port. Up to two beats of
+       a held map packet enter the input buffer, wait there and are not
+       written until the batches in flight are searched.
+     - engine run map_behind_batch
+     - fixed
+   * - R18
+     - The first tile port budget (maximum 444 ps, minimum -75 ps on inputs
+       and -120 ps on outputs) cannot be closed inside the tile. A cell is
+       about 2.6 times slower at SS than at FF, so the hold padding needed at
+       FF breaks setup at SS. The routed tile missed hold by 74 ps at FF on
+       271 port endpoints with setup met, and met hold only by missing setup
+       on 340 port paths by up to 131 ps.
+     - high
+     - The minimum delays become -40 ps on inputs and outputs, and the top
+       pads the rest of the hold on its own side, where its 444 ps leave
+       room. The flat run of all four instances sets the final budget.
+     - sign-off slack and electrical groups of the tile, flat timing of the
+       four instances at FF
+     - fixed in the tile, flat run planned
+   * - R19
+     - Binning falls to two thirds of an entry a cycle when every write of a
+       sequence falls on one bin bank, because a merged word needs three
+       accesses of one single-port bank.
+     - low
+     - None. Chunks spread a leaf over every bank, so only a contrived order
+       of leaves reaches this case, and binning still outruns the search.
+     - engine runs hot_leaf and random measure the ordinary cases only
      - open

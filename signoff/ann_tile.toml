@@ -7,7 +7,7 @@ design = "designs/ann_tile.json"
 
 [files]
 synth = "build/ann_tile/synth/ann_tile.v"
-def   = "build/ann_tile/place/ann_tile.def"
+def   = "build/ann_tile/final/ann_tile.def"
 gds   = "build/ann_tile/final/ann_tile.gds"
 
 # modes
@@ -28,25 +28,25 @@ model = ["model/sram/fakeram7_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["model/sram/fakeram_256x64.sv"]
 
-# tile port budgets, first plan: 60% of the period outside
+# tile port budgets: 60% of the period outside, hold shared with the top
 [[timing.port]]
 name      = ["job_*", "query_*", "fetch_*", "leaf_*", "result_*"]
 modes     = ["func"]
-input_ns  = [-0.075, 0.444]
-output_ns = [-0.120, 0.444]
+input_ns  = [-0.040, 0.444]
+output_ns = [-0.040, 0.444]
 
 [[timing.port]]
 name      = ["rst_n", "scan_*", "test_mode"]
 modes     = ["func"]
-input_ns  = [-0.075, 0.444]
-output_ns = [-0.120, 0.444]
+input_ns  = [-0.040, 0.444]
+output_ns = [-0.040, 0.444]
 
 # scan shift at 100 MHz, 60% of the period outside
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [-0.075, 6.0]
-output_ns = [-0.120, 6.0]
+input_ns  = [-0.040, 6.0]
+output_ns = [-0.040, 6.0]
 
 [[timing.port]]
 name   = ["*"]

@@ -64,11 +64,14 @@ foreach name $macro_order {
     lappend macros {*}[lsort -dictionary $found]
 }
 
-# The stack is centred on the port group, flush with the west edge.
-set stack 0.0
+# The stack is centred on the port group, flush with the west edge. A gap
+# of whole rows keeps a corner read pin clear of the next memory's M4
+# obstruction, which the router could not reach without a spacing fault.
+set macro_gap [expr {ceil($macro_halo / $row_height) * $row_height}]
+set stack [expr {-$macro_gap}]
 foreach name $macros {
     set master [[$block findInst $name] getMaster]
-    set stack [expr {$stack + double([$master getHeight]) / $dbu}]
+    set stack [expr {$stack + double([$master getHeight]) / $dbu + $macro_gap}]
 }
 set top [expr {$height / 2 + $stack / 2}]
 set top [expr {round($top / $row_height) * $row_height}]
@@ -76,7 +79,7 @@ set top [expr {round($top / $row_height) * $row_height}]
 foreach name $macros {
     set master [[$block findInst $name] getMaster]
     set macro_height [expr {double([$master getHeight]) / $dbu}]
-    set top [expr {$top - $macro_height}]
+    set top [expr {$top - $macro_height - $macro_gap}]
     place_macro -macro_name $name -location [list 0 $top] -orientation $macro_orient
     [$block findInst $name] setPlacementStatus FIRM
 }

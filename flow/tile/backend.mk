@@ -1,0 +1,78 @@
+# ==========================================================================
+# backend.mk : tile clock tree, routing, final layout and views
+# ==========================================================================
+
+.PHONY: cts-tile route-tile final-tile views-tile gds-tile
+
+TILE_CTS      := $(TILE)/cts/ann_tile
+TILE_ROUTED   := $(TILE)/route/ann_tile
+TILE_FINAL    := $(TILE)/final/ann_tile
+TILE_VIEW_DIR := $(TILE)/views
+TILE_BACKEND  := $(TILE_SETUP) flow/tile/corners.tcl
+TILE_VIEW_SDC := constraints/ann_tile_views.sdc
+
+# Repair runs at the slow and fast corners together.
+TILE_REPAIR_CORNERS := "SS FF"
+
+# ============================================================ clock tree
+cts-tile: $(TILE_CTS).odb
+
+$(TILE)/cts/inputs.sum: SUM_SETTINGS = $(CELL_VTS) | $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
+$(TILE)/cts/inputs.sum: FORCE $(TILE_PLACED).odb $(TILE_SDCS) $(TILE_BACKEND) flow/tile/cts.tcl
+	$(input_sum)
+
+$(TILE_CTS).odb: $(TILE)/cts/inputs.sum
+	$(call tile_stage,TILE_CORNERS=$(TILE_REPAIR_CORNERS) STAGE_IN=$(TILE_PLACED).odb,flow/tile/cts.tcl)
+	@grep -h -E "^(tree|repaired|clock|cells):" $(basename $@).log
+
+# =============================================================== routing
+route-tile: $(TILE_ROUTED).odb
+
+$(TILE)/route/inputs.sum: SUM_SETTINGS = $(CELL_VTS) | $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
+$(TILE)/route/inputs.sum: FORCE $(TILE_CTS).odb $(TILE_SDCS) $(TILE_BACKEND) flow/tile/route.tcl
+	$(input_sum)
+
+$(TILE_ROUTED).odb: $(TILE)/route/inputs.sum
+	$(call tile_stage,TILE_CORNERS=$(TILE_REPAIR_CORNERS) STAGE_IN=$(TILE_CTS).odb,flow/tile/route.tcl)
+	@grep -h -E "^(global|repaired|clock|route):" $(basename $@).log
+
+# ======================================================== final layout
+final-tile: $(TILE_FINAL).odb
+
+$(TILE)/final/inputs.sum: SUM_SETTINGS = $(CELL_VTS) | $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
+$(TILE)/final/inputs.sum: FORCE $(TILE_ROUTED).odb $(TILE_SDCS) $(TILE_BACKEND) flow/tile/finish.tcl
+	$(input_sum)
+
+$(TILE_FINAL).odb: $(TILE)/final/inputs.sum
+	$(call tile_stage,TILE_CORNERS=$(TILE_REPAIR_CORNERS) STAGE_IN=$(TILE_ROUTED).odb,flow/tile/finish.tcl)
+	@grep -h -E "^(final|antenna|fill|clock|cells):" $(basename $@).log
+
+# =================================================================== GDS
+# KLayout merges the cells' layouts into the routed DEF. The memories
+# have no layout in the kit and stay empty cells.
+gds-tile: $(TILE_FINAL).gds
+
+$(TILE_FINAL).gds: $(TILE_FINAL).odb flow/tile/stream.py
+	klayout -zz -r flow/tile/stream.py \
+	    -rd def_file=$(TILE_FINAL).def \
+	    -rd gds_file=$@ \
+	    -rd platform=$(PLATFORM_DIR) \
+	    -rd macros="$(TILE_MACROS)" \
+	    > $(basename $@)_stream.log 2>&1 || { tail -20 $(basename $@)_stream.log; exit 1; }
+	@grep -h "^stream:" $(basename $@)_stream.log
+
+# ================================================================= views
+# One corner a session, because with several corners loaded every view
+# takes the slow corner's clock-to-output.
+views-tile: $(TILE_VIEW_DIR)/ann_tile.lef \
+            $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/ann_tile_$(corner).lib)
+
+$(TILE_VIEW_DIR)/ann_tile_%.lib: $(TILE_FINAL).odb $(TILE_VIEW_SDC) $(TILE_BACKEND) flow/tile/views.tcl
+	@mkdir -p $(@D)
+	TILE_SDC=$(TILE_VIEW_SDC) TILE_CORNERS=$* STAGE_IN=$(TILE_FINAL).odb VIEW_OUT=$(@D)/ann_tile \
+	$(PNR_RUN) -log $(@D)/ann_tile_$*.log flow/tile/views.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(@D)/ann_tile_$*.log; exit 1; }
+	@grep -h "^views:" $(@D)/ann_tile_$*.log
+
+$(TILE_VIEW_DIR)/ann_tile.lef: $(TILE_VIEW_DIR)/ann_tile_SS.lib
+	@test -s $@ || { echo "views: $@ was not written"; exit 1; }
