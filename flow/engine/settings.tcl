@@ -1,0 +1,57 @@
+# ==========================================================================
+# settings.tcl : top layout settings by stage
+# ==========================================================================
+
+# =============================================================== libraries
+set cell_vts          {LVT RVT}
+set macro_cells      {fakeram7_256x256 fakeram_256x128 fakeram7_2048x39}
+set tile_cell         ann_tile
+
+# =============================================================== floorplan
+set site_name         asap7sc7p5t
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25.0
+
+# Widths across the die, west to east. The crossbar channel takes what the
+# spine leaves between the two map columns.
+set channel           5.0
+set spine_width       195.0
+set strip_width       15.0
+set strip_links       {job query fetch leaf result}
+set strip_margin      5.0
+set strip_logic_levels 6
+set column_gap        2.0
+
+# Gaps along the columns, north to south. The macro placer moves a tile by
+# up to half an M4 pitch to put its pins on tracks, so the tile gap stays
+# clear of the 10 um channel limit.
+set tile_gap          9.6
+set macro_gap         1.08
+set macro_halo        2.0
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# ================================================================== pins
+set pin_layer         M5
+set pin_track_pitch   0.048
+set pin_track_offset  0.012
+set south_tracks      3
+set north_tracks      6
+
+# ============================================================== power grid
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_width          0.12
+set m5_spacing        0.072
+set m5_pitch          10.8
+set m5_offset         0.3
+set mesh_width        1.6
+set mesh_spacing      3.8
+set mesh_pitch        10.8
+set mesh_offset       2.0
+set upper_cut_pitch   {0.12 0.12}
+set tile_cut_pitch    {0.34 0.12}
+
+# =============================================================== placement
+set place_density     0.72

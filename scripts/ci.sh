@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci.sh : continuous integration steps and their summary
+# ==========================================================================
+# Every step runs, even after a failure, so that one landing shows all
+# misses. The last line counts the steps.
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -25 "$log"
+    fi
+    grep -h "^SIGNOFF \|^figures:\|^PASS \|^FAIL \|^        fail\|^placed:" "$log" | head -30 || true
+}
+
+# signoff verdicts other than FAIL and ERROR
+signoff_step() {
+    local name=$1
+    shift
+    local out=build/ci/signoff_$name
+    signoff run "$@" --out "$out" || return 1
+    local verdict
+    verdict=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" "$out/report.json")
+    case "$verdict" in
+        PASS|OPEN|PARTIAL) return 0 ;;
+        *) echo "verdict $verdict"; return 1 ;;
+    esac
+}
+
+# sources
+step tool_versions make tool-versions
+step lint make lint
+step tile_function signoff_step tile_function signoff/ann_tile.toml --only lock,design,bench,mutants
+step engine_function signoff_step engine_function signoff/ann_engine.toml --only lock,design,bench,mutants
+step leaf_fetch_bench make bench-leaf-fetch
+
+# tile layout
+step tile_flow make tile
+step tile_floorplan make check-floorplan-tile
+step floorplan_check_fails make check-floorplan-bad
+step tile_early make early-tile
+
+# engine layout
+step engine_flow make engine
+step engine_floorplan make check-floorplan-engine
+step engine_early make early-engine
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
