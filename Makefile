@@ -53,7 +53,7 @@ TILE_MACROS  := fakeram7_128x64 fakeram_256x64
 TILE_FLOW_SDC := constraints/ann_tile_flow.sdc
 TILE_SDCS    := constraints/ann_tile_common.sdc $(TILE_FLOW_SDC) \
                 constraints/ann_tile_func.sdc constraints/ann_tile_shift.sdc
-TILE_SETUP   := flow/tile/settings.tcl flow/tile/setup.tcl
+TILE_SETUP   := flow/tile/settings.tcl flow/tile/setup.tcl flow/common/scan_cells.tcl
 
 TILE_NETLIST := $(TILE)/synth/ann_tile.v
 TILE_FLOORPLAN := $(TILE)/floorplan/ann_tile
@@ -107,7 +107,8 @@ $(TILE_FLOORPLAN).odb: $(TILE)/floorplan/inputs.sum
 	$(call tile_stage,TILE_NETLIST=$(TILE_NETLIST),flow/tile/floorplan.tcl)
 
 $(TILE)/scan/inputs.sum: SUM_SETTINGS = $(CELL_VTS) | $(CELL_DONT_USE) | $(TOOL_VERSIONS)
-$(TILE)/scan/inputs.sum: FORCE $(TILE_FLOORPLAN).odb $(TILE_SDCS) $(TILE_SETUP) flow/tile/scan.tcl
+$(TILE)/scan/inputs.sum: FORCE $(TILE_FLOORPLAN).odb $(TILE_SDCS) $(TILE_SETUP) flow/tile/scan.tcl \
+                         flow/common/scan_swap.tcl flow/common/scan_cells.tcl
 	$(input_sum)
 
 $(TILE_SCAN).odb: $(TILE)/scan/inputs.sum
@@ -121,7 +122,8 @@ $(TILE_GRID).odb: $(TILE)/grid/inputs.sum
 	$(call tile_stage,STAGE_IN=$(TILE_SCAN).odb,flow/tile/grid.tcl)
 
 $(TILE)/place/inputs.sum: SUM_SETTINGS = $(CELL_VTS) | $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
-$(TILE)/place/inputs.sum: FORCE $(TILE_GRID).odb $(TILE_SDCS) $(TILE_SETUP) flow/tile/place.tcl
+$(TILE)/place/inputs.sum: FORCE $(TILE_GRID).odb $(TILE_SDCS) $(TILE_SETUP) flow/tile/place.tcl \
+                          flow/common/scan_stitch.tcl
 	$(input_sum)
 
 $(TILE_PLACED).odb: $(TILE)/place/inputs.sum
@@ -194,3 +196,15 @@ FORCE:
 
 include flow/engine/engine.mk
 include flow/tile/backend.mk
+
+# ========================================================== engine checks
+.PHONY: check-floorplan-engine early-engine
+
+check-floorplan-engine: $(ENGINE_PLACED).odb
+	CHECK_LEVEL=ann_engine CHECK_DEF=$(ENGINE_PLACED).def CHECK_LEFS=$(TILE_LEF) \
+	openroad -exit -no_splash -no_init -threads 1 scripts/check_floorplan.tcl \
+	    > $(ENGINE)/check_floorplan.log 2>&1 || { grep -E "^(MISS|ok|Error)" $(ENGINE)/check_floorplan.log; exit 1; }
+	@grep -E "^(MISS|check_floorplan)" $(ENGINE)/check_floorplan.log
+
+early-engine: $(ENGINE_PLACED).odb
+	signoff run signoff/ann_engine.toml --early $(ENGINE_PLACED).def

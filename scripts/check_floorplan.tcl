@@ -111,6 +111,20 @@ foreach inst $macros {
         continue
     }
     set rule [dict get $rules $master]
+
+    # A macro standing in another master's column takes that column's rule.
+    if {[dict exists $rule in_column_of]} {
+        set column_master [dict get $rule in_column_of]
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[[$other getMaster] getName] eq $column_master
+                    && [$box xMin] >= [$other_box xMin] && [$box xMax] <= [$other_box xMax]} {
+                set rule [dict get $rules $column_master]
+                break
+            }
+        }
+    }
+
     if {[dict exists $rule orient]} {
         set wanted [dict get $rule orient]
     } elseif {[$box xMin] + [$box xMax] < 2 * $centre_x} {

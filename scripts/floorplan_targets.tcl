@@ -50,7 +50,7 @@ dict set targets ann_engine {
     macro_rules {
         ann_tile         {west R0 east MY}
         fakeram7_256x256 {west MY east R0}
-        fakeram_256x128  {west R0 east MY}
+        fakeram_256x128  {west R0 east MY in_column_of fakeram7_256x256}
         fakeram7_2048x39 {west R0 east MY}
     }
     halo                2.0

@@ -14,7 +14,7 @@ ENGINE_MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_2048x39
 ENGINE_FLOW_SDC := constraints/ann_engine_flow.sdc
 ENGINE_SDCS   := constraints/ann_engine_common.sdc $(ENGINE_FLOW_SDC) \
                  constraints/ann_engine_func.sdc constraints/ann_engine_shift.sdc
-ENGINE_SETUP  := flow/engine/settings.tcl flow/engine/setup.tcl
+ENGINE_SETUP  := flow/engine/settings.tcl flow/engine/setup.tcl flow/common/scan_cells.tcl
 
 # The tile is a hardened block here, read from its abstract and slow view.
 TILE_LEF      ?= $(BUILD)/ann_tile/views/ann_tile.lef
@@ -23,6 +23,7 @@ TILE_VIEWS    := $(TILE_LEF) $(TILE_LIB)
 
 ENGINE_NETLIST   := $(ENGINE)/synth/ann_engine.v
 ENGINE_FLOORPLAN := $(ENGINE)/floorplan/ann_engine
+ENGINE_SCAN      := $(ENGINE)/scan/ann_engine
 ENGINE_GRID      := $(ENGINE)/grid/ann_engine
 ENGINE_PLACED    := $(ENGINE)/place/ann_engine
 ENGINE_IMAGE     := doc/images/ann_engine_placed.png
@@ -76,14 +77,24 @@ $(ENGINE_FLOORPLAN).odb: $(ENGINE)/floorplan/inputs.sum
 	@grep -h "^floorplan:" $(basename $@).log || true
 
 $(ENGINE)/grid/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS)
-$(ENGINE)/grid/inputs.sum: FORCE $(ENGINE_FLOORPLAN).odb $(ENGINE_SDCS) $(ENGINE_SETUP) flow/engine/grid.tcl
+$(ENGINE)/scan/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS)
+$(ENGINE)/scan/inputs.sum: FORCE $(ENGINE_FLOORPLAN).odb $(ENGINE_SDCS) $(ENGINE_SETUP) flow/engine/scan.tcl \
+                           flow/common/scan_swap.tcl flow/common/scan_cells.tcl
+	$(input_sum)
+
+$(ENGINE_SCAN).odb: $(ENGINE)/scan/inputs.sum
+	$(call engine_stage,STAGE_IN=$(ENGINE_FLOORPLAN).odb,flow/engine/scan.tcl)
+	@grep -h "^scan:" $(basename $@).log || true
+
+$(ENGINE)/grid/inputs.sum: FORCE $(ENGINE_SCAN).odb $(ENGINE_SDCS) $(ENGINE_SETUP) flow/engine/grid.tcl
 	$(input_sum)
 
 $(ENGINE_GRID).odb: $(ENGINE)/grid/inputs.sum
-	$(call engine_stage,STAGE_IN=$(ENGINE_FLOORPLAN).odb,flow/engine/grid.tcl)
+	$(call engine_stage,STAGE_IN=$(ENGINE_SCAN).odb,flow/engine/grid.tcl)
 
 $(ENGINE)/place/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
-$(ENGINE)/place/inputs.sum: FORCE $(ENGINE_GRID).odb $(ENGINE_SDCS) $(ENGINE_SETUP) flow/engine/place.tcl
+$(ENGINE)/place/inputs.sum: FORCE $(ENGINE_GRID).odb $(ENGINE_SDCS) $(ENGINE_SETUP) flow/engine/place.tcl \
+                            flow/common/scan_stitch.tcl
 	$(input_sum)
 
 $(ENGINE_PLACED).odb: $(ENGINE)/place/inputs.sum

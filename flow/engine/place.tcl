@@ -15,6 +15,36 @@ buffer_ports -inputs -outputs
 # together instead of spread over the spine.
 global_placement -timing_driven -density $place_density
 
+# ============================================================ scan chains
+# The spine's own chains are dealt by bands of rows within each clock. The
+# tiles' chains pass straight through the tiles' own ports.
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+foreach {clock_net chains} [list clk $scan_clk_chains reg_clk $scan_reg_chains] {
+    set flops [lsort -real -index 2 [scan_flops $block $clock_net]]
+    set count [llength $chains]
+    set per_chain [expr {[llength $flops] / $count}]
+    set longer [expr {[llength $flops] % $count}]
+    set first 0
+    for {set index 0} {$index < $count} {incr index} {
+        set length [expr {$per_chain + ($index < $longer)}]
+        stitch_chain $block [lindex $chains $index] [lrange $flops $first [expr {$first + $length - 1}]] $scan_strip
+        incr first $length
+    }
+}
+
+set unstitched 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+            incr unstitched
+        }
+    }
+}
+if {$unstitched} {
+    error "scan: $unstitched scan flops of the top are on no chain"
+}
+
 # ================================================================ repair
 estimate_parasitics -placement
 repair_design

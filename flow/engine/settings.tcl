@@ -55,3 +55,10 @@ set tile_cut_pitch    {0.34 0.12}
 
 # =============================================================== placement
 set place_density     0.72
+
+# ==================================================================== scan
+# Chains 16 to 18 take the clk flops and chain 19 the reg_clk flops, so no
+# chain mixes clocks.
+set scan_clk_chains   {16 17 18}
+set scan_reg_chains   {19}
+set scan_strip        5.4

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common scan_cells.tcl]
 
 set platform $::env(PLATFORM_DIR)
 set lib_dir  $platform/lib/NLDM

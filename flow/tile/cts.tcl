@@ -34,11 +34,9 @@ report_corners tree
 set setup_margin 10.0
 set hold_margin  10.0
 
-# Hold repair never takes setup slack here. The port paths cannot meet
-# both the budget's maximum delays and its minimum delays (-75 ps in,
-# -120 ps out) under 5% derates. Letting hold take that slack met hold
-# but left 340 port paths short of setup at SS, by up to 131 ps, so the
-# port hold misses are left visible for the rebudget instead.
+# Hold repair never takes setup slack here. With the plan's first minimum
+# delays (-75 ps in, -120 ps out) that left 340 port paths short of setup
+# at SS, by up to 131 ps, which set the budget to -40 ps on both sides.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

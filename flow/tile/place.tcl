@@ -31,77 +31,17 @@ puts [format "place: target density %.3f" $density]
 global_placement -timing_driven -density $density
 
 # ============================================================ scan chains
-# Flops are dealt into chains by bands of rows, south to north, and linked
-# in a serpentine of strips inside each band to keep every SI wire short.
-set flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set box [$inst getBBox]
-        lappend flops [list $inst [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    }
-}
-set flops [lsort -real -index 2 $flops]
+# Flops are dealt into chains by bands of rows, south to north.
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+set flops [lsort -real -index 2 [scan_flops $block *]]
 set per_chain [expr {[llength $flops] / $scan_chains}]
 set longer [expr {[llength $flops] % $scan_chains}]
 set first 0
-
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [expr {$per_chain + ($chain < $longer)}]
-    set band [lrange $flops $first [expr {$first + $length - 1}]]
+    stitch_chain $block $chain [lrange $flops $first [expr {$first + $length - 1}]] $scan_strip
     incr first $length
-    set order {}
-    set strip {}
-    set strip_top [expr {[lindex $band 0 2] + $scan_strip}]
-    set forward 1
-    foreach flop [concat $band [list {}]] {
-        if {$flop eq {} || [lindex $flop 2] >= $strip_top} {
-            set strip [lsort -real -index 1 $strip]
-            if {!$forward} {
-                set strip [lreverse $strip]
-            }
-            lappend order {*}$strip
-            set forward [expr {!$forward}]
-            set strip {}
-            if {$flop ne {}} {
-                set strip_top [expr {[lindex $flop 2] + $scan_strip}]
-            }
-        }
-        if {$flop ne {}} {
-            lappend strip $flop
-        }
-    }
-
-    # A chain must not end on a synchronizer's first stage.
-    set last [lindex $order end 0]
-    if {[string match *u_sync.stage1* [$last getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-    }
-
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach flop $order {
-        set inst [lindex $flop 0]
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $net
-        set net [[$inst findITerm QN] getNet]
-    }
-
-    # The port keeps the buffer that synthesis put before it.
-    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set driver [$port_net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        error "scan: scan_out\[$chain\] has no buffer to reconnect"
-    }
-    set buffer_input [[$driver getInst] findITerm A]
-    set tie_net [$buffer_input getNet]
-    $buffer_input disconnect
-    $buffer_input connect $net
-    if {[llength [$tie_net getITerms]] == 1} {
-        set tie [[lindex [$tie_net getITerms] 0] getInst]
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tie_net
-    }
-    puts "scan: chain $chain, [llength $order] flops, from [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
 }
 
 # ================================================================== ports

@@ -42,11 +42,6 @@ set clock_layers      M4-M6
 # ==================================================================== scan
 set scan_chains       4
 set scan_strip        5.4
-set scan_swap {
-    DFFHQNx1 SDFHx1
-    DFFHQNx2 SDFHx2
-    DFFHQNx3 SDFHx3
-}
 
 # ============================================================== power grid
 # The M5 offset keeps every strap pair clear of the memories' east edge

@@ -1,0 +1,8 @@
+# ==========================================================================
+# scan.tcl : plain flops of the top replaced by their scan twins
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common scan_swap.tcl]
+
+save_stage
