@@ -21,9 +21,10 @@ R19 were found while deriving the sizes of the specification and in the first
 RTL and layout runs.
 
 Engine runs are those of the engine testbench (tb/ann_engine_tb.sv), tile
-runs those of the tile testbench (tb/ann_tile_tb.sv). A status of planned
-means that the test or run does not exist yet or has not been recorded, and
-open means that no fix and no test are decided.
+runs those of the tile testbench (tb/ann_tile_tb.sv). A status of passed
+names runs of the benches at commit 5cbc243 that passed, planned means that
+the test or run does not exist yet, and open means that no fix and no test
+are decided.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,7 @@ open means that no fix and no test are decided.
        and the link strip register, giving the edges of section Leaf fetch.
      - leaf-fetch testbench (tb/leaf_fetch_tb.sv) and the RTL assertion of
        the first-point latency, placed and flat timing of each hop at SS
-     - planned
+     - bench passed, flat timing planned
    * - R2
      - Back-to-back batches of 2,048 queries with full bins left the tiles idle
        while the next batch was binned, because chunks were freed only after a
@@ -55,7 +56,7 @@ open means that no fix and no test are decided.
        two batches, and the batch parity travels in the entry and the result.
        The rate is measured in steady state.
      - engine run workload (``throughput_ratio`` at least 1)
-     - planned
+     - passed
    * - R3
      - After power-up or a core reset in mid-batch the result memory held old
        entries, which have no valid bit, so the first merge kept a stale
@@ -64,7 +65,7 @@ open means that no fix and no test are decided.
      - The result memory is written with the empty value after every core
        reset, before a query batch is accepted.
      - engine runs core_reset (from a random start state) and random
-     - planned
+     - passed
    * - R4
      - With every query in one leaf, a chunk lay in one single-port bank, so
        16 entries took 24 bank cycles, 0.67 queries a cycle against the 2
@@ -72,7 +73,7 @@ open means that no fix and no test are decided.
      - medium
      - Word w of chunk c is placed in bank (c + w) mod 8.
      - engine run hot_leaf
-     - planned
+     - passed
    * - R5
      - Split planes written on the register port while a batch was walked, or
        a map packet taken before the scheduler started, had queries binned by
@@ -81,7 +82,7 @@ open means that no fix and no test are decided.
      - Planes and margin travel at the head of the map packet, and a map
        packet is held off while any batch is binned or searched.
      - engine run map_behind_batch
-     - planned
+     - passed
    * - R6
      - A register read in flight when the core reset fell alone gave torn read
        data, or ran twice and put every later acknowledge one access off.
@@ -91,7 +92,7 @@ open means that no fix and no test are decided.
        completes the access exactly once after the reset.
      - engine runs core_reset (reset in each phase of an access) and reg_port
        (register port reset alone)
-     - planned
+     - passed
    * - R7
      - With ``m_axis_tready`` low during the drain of batch k while batches
        k + 1 and k + 2 were searched, batch k + 2 merged into the undrained
@@ -100,7 +101,7 @@ open means that no fix and no test are decided.
      - Each result half has a drained flag, and no batch merges into a half
        before it is drained, so back-pressure stalls the engine.
      - engine run backpressure
-     - planned
+     - passed
    * - R8
      - A core reset in mid-packet let a synchronously reset
        ``s_axis_tready`` take a beat at the reset edge, the rest of the packet
@@ -111,7 +112,7 @@ open means that no fix and no test are decided.
        on both streams, and after a core reset the input drops beats until a
        marked one.
      - engine run core_reset
-     - planned
+     - passed
    * - R9
      - A 12-bit square and its carry-propagate add in one stage took about
        625 ps of LVT logic, which with flop and margins exceeds 740.7 ps and
@@ -122,7 +123,7 @@ open means that no fix and no test are decided.
        the next.
      - tile run workload (``pass_cycles``), placed timing of the tile at SS,
        the SLVT share script
-     - planned
+     - placed, SLVT 0%
    * - R10
      - A link strip to tile register hop has about 45 ps of hold margin at
        FF, so the 120 ps of skew allowed across levels could break hold in any
@@ -143,7 +144,7 @@ open means that no fix and no test are decided.
      - No job of batch k is issued until its result half is drained of batch
        k - 2.
      - engine run parity_n2
-     - planned
+     - passed
    * - R12
      - The top's IR check could leave out the current of the tiles.
      - medium
@@ -161,7 +162,7 @@ open means that no fix and no test are decided.
        port handshakes fall at a clock edge together with the logic behind
        them. The latency is part of the minimum reset length.
      - engine run core_reset, the SDC (no asynchronous path to a port)
-     - planned
+     - passed
    * - R14
      - Batches queued behind a core reset were searched with the reset values
        of the split planes.
@@ -169,7 +170,7 @@ open means that no fix and no test are decided.
      - The map-valid flag marks such a batch, and its results have found
        clear.
      - engine run core_reset
-     - planned
+     - passed
    * - R15
      - When the query index parity follows the leaf, all tiles merge into one
        result macro at a time, and the drain fell to 0.333 pairs a cycle
@@ -178,7 +179,7 @@ open means that no fix and no test are decided.
      - The single bit (query entry bit 60, result link bit 51) marks a query
        without a sibling copy, whose result is written without a read.
      - engine run merge_single
-     - planned
+     - passed
    * - R16
      - With every query copied to its sibling and the parity following the
        leaf, the result macros bound the engine at exactly 0.400 pairs a cycle,

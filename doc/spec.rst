@@ -349,7 +349,9 @@ The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0 and the mode
 ``shift`` holds both at 1. Uncertainty is 20 ps for setup and 8 ps for hold on
 every clock in every mode. Flip-flops use synchronous resets from the
 synchronizers, because the kit's scan flops have no asynchronous reset. Chains
-never mix clocks, so no lockup latch is needed.
+never mix clocks, so no lockup latch is needed. Each tile has four chains
+(``scan_in[4t + 3:4t]`` for tile t). The spine's own flops on ``clk`` form
+chains 16 to 18 and its ``reg_clk`` flops chain 19.
 
 Ports
 =====
@@ -464,8 +466,12 @@ Floorplan
 Outline
 -------
 
-The engine is a near-square rectangle of about 375 x 430 um (section Spine and
-engine outline). Two columns of two tiles flank a north-south spine, with the
+The engine is a near-square rectangle of about 375 x 430 um by the first
+estimate (section Spine and engine outline). The first layout, sized from
+the synthesized cells, is 349.164 x 424.440 um with a tile of
+72.036 x 184.680 um (runs R05 and R08). Each channel between a tile and the
+spine is 5.05 um, and the channel between the two tiles of a column is
+9.6 um. The outline is not frozen yet. Two columns of two tiles flank a north-south spine, with the
 tiles' pin edges facing the spine. The tiles are placed as in the following
 table, which is also their crossbar order.
 
@@ -483,6 +489,22 @@ tiles, and between a tile and the spine, are at most 10 um wide. Both streams
 and the register port are on the south edge in the NoC bridge's pin order,
 which will be frozen with the outline. Scan and test ports are on the north
 edge.
+
+The south edge carries its pins on M5 at a pitch of 0.144 um, west to east,
+in the groups of the following table. Each bus runs from bit 0 upwards.
+
+=====  =====================================================================
+order  pins
+=====  =====================================================================
+1      ``clk``, ``rst_n``
+2      ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata``,
+       ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tdest``
+3      ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``,
+       ``m_axis_tuser``, ``m_axis_tlast``
+4      ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+5      ``reg_clk``, ``reg_rst_n``
+=====  =====================================================================
 
 Tile
 ----
@@ -727,7 +749,14 @@ tile register hop has about 45 ps of hold margin at FF (estimate), and the skew
 allowed across the levels is 120 ps, so the inputs get 45 - 120 = -75 ps and
 the outputs the whole skew, -120 ps. Each tile pads its own ports for them. The
 tile is rebudgeted once from the flat run of all four instances with extracted
-parasitics, and the final budget table replaces these values. The top's clock
+parasitics, and the final budget table replaces these values.
+
+The routed tile could not meet these minimums. A cell is about 2.6 times
+slower at SS than at FF, so the padding that hold needs at FF takes more
+than the 276.7 ps that setup leaves inside at SS (run R04). The tile's
+minimum delays are therefore -40 ps on inputs and outputs, and the top pads
+the rest of the hold on its side of the boundary, within its own 444 ps. The
+flat run checks the sum. The top's clock
 tree is balanced to the tile's insertion delay to keep the skew across levels
 within 120 ps.
 
