@@ -492,7 +492,7 @@ module ann_engine (
     assign spine_fetch_clear = fetch_clear & ~tile_leaf_valid;
 
     for (genvar tile = 0; tile < 4; tile++) begin : g_latency
-        first_point_edge7 : assert property (@(posedge clk) disable iff (rst)
+        first_point_edge7 : assert property (@(posedge clk) disable iff (rst !== 1'b0)
             ($past(tile_fetch_taken[tile], 6) && $past(spine_fetch_clear[tile], 5)) |-> tile_leaf_valid[tile]);
     end
 

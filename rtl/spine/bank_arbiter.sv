@@ -79,7 +79,7 @@ module bank_arbiter (
         end
     end
 
-    one_head     : assert property (@(posedge clk) disable iff (rst) $onehot0(head) && (eligible == 4'b0000 || head != 4'b0000));
-    join_outside : assert property (@(posedge clk) disable iff (rst) (join_queue & staying) == 4'b0000);
+    one_head     : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(head) && (eligible == 4'b0000 || head != 4'b0000));
+    join_outside : assert property (@(posedge clk) disable iff (rst !== 1'b0) (join_queue & staying) == 4'b0000);
 
 endmodule

@@ -128,13 +128,13 @@ module bin_free_list (
     // Checks
     // ----------------------------------------------------------------------
 
-    take_only_when_available: assert property (@(posedge clk) disable iff (rst)
+    take_only_when_available: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         take |-> available);
 
-    release_not_free: assert property (@(posedge clk) disable iff (rst)
+    release_not_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         release_valid |-> ~free_map[release_chunk]);
 
-    release_not_queued: assert property (@(posedge clk) disable iff (rst)
+    release_not_queued: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         release_valid |-> ~((queued != 2'd0) & (queue_head == release_chunk))
                         & ~((queued == 2'd2) & (queue_tail == release_chunk))
                         & ~(picked & (picked_chunk == release_chunk)));

@@ -666,41 +666,41 @@ module bin_store (
     // Checks
     // ----------------------------------------------------------------------
 
-    take_on_scheduled_table: assert property (@(posedge clk) disable iff (rst)
+    take_on_scheduled_table: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (take_valid & held_valid & ~held_end) |-> (round_active | (entry_parity != sched_parity)));
 
-    leaf_count_in_range: assert property (@(posedge clk) disable iff (rst)
+    leaf_count_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         entry_accept |-> (held_count_next <= MAX_COUNT));
 
-    chunks_in_range: assert property (@(posedge clk) disable iff (rst)
+    chunks_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         allocate |-> (table_chunks[entry_parity] < ALL_CHUNKS));
 
-    take_matches_table: assert property (@(posedge clk) disable iff (rst)
+    take_matches_table: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         take_valid |-> ((bin_count[sched_parity][take_leaf] == {3'd0, take_count} + take_left)
                       & (table_chunks[sched_parity] >= {4'd0, chunks_taken})
                       & ~retreat_active));
 
-    take_chunk_is_tail: assert property (@(posedge clk) disable iff (rst)
+    take_chunk_is_tail: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         take_valid |-> (take_chunk == bin_tail[sched_parity][take_leaf]));
 
-    take_leaves_whole_chunks: assert property (@(posedge clk) disable iff (rst)
+    take_leaves_whole_chunks: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (take_valid & (take_left != 12'd0)) |-> (take_left[3:0] == 4'd0));
 
     // Feeds read only chunks whose writes have all reached the banks.
-    feed_reads_written_chunk: assert property (@(posedge clk) disable iff (rst)
+    feed_reads_written_chunk: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (slot_issue & ~slot_retreat) |-> ~(op_valid & ~op_end & (op_bank == slot_bank) & (op_addr == slot_addr))
             & ~(merge_valid[0] & (merge_bank[0] == slot_bank) & (merge_addr[0] == slot_addr))
             & ~(merge_valid[1] & (merge_bank[1] == slot_bank) & (merge_addr[1] == slot_addr))
             & ~(merge_valid[2] & (merge_bank[2] == slot_bank) & (merge_addr[2] == slot_addr))
             & ~((queued != 3'd0) & (queue_bank[queue_read] == slot_bank) & (queue_addr[queue_read] == slot_addr)));
 
-    merge_queue_in_range: assert property (@(posedge clk) disable iff (rst)
+    merge_queue_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (merges_in_flight + queued) <= MERGE_SLOTS);
 
-    merge_write_on_free_bank: assert property (@(posedge clk) disable iff (rst)
+    merge_write_on_free_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         merge_write |-> ~(op_issue & ~op_end & (op_bank == merge_write_bank)));
 
-    one_read_a_cycle: assert property (@(posedge clk) disable iff (rst)
+    one_read_a_cycle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         ~(op_reads & slot_issue));
 
 endmodule

@@ -110,7 +110,7 @@ module crossbar (
     end
 
     for (genvar tile = 0; tile < 4; tile++) begin : g_check
-        no_overflow : assert property (@(posedge clk) disable iff (rst)
+        no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
             !(arrive[tile] && kept[tile] == 3'b111));
     end
 

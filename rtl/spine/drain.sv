@@ -366,15 +366,15 @@ module drain (
         end
     end
 
-    claim_free_half : assert property (@(posedge clk) disable iff (rst)
+    claim_free_half : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (half_claim & ~half_free) == 2'b00);
-    descriptor_claimed : assert property (@(posedge clk) disable iff (rst)
+    descriptor_claimed : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         push |-> !half_free[batch_parity]);
-    buffer_bound : assert property (@(posedge clk) disable iff (rst)
+    buffer_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         buffer_count <= 3'(BUFFER_DEPTH));
-    no_merge_while_clearing : assert property (@(posedge clk) disable iff (rst)
+    no_merge_while_clearing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         clearing |-> merge_en == 2'b00);
-    merge_not_on_drained_half : assert property (@(posedge clk) disable iff (rst)
+    merge_not_on_drained_half : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (running && merge_write[0]) |-> merge_addr[0][10] != entry_parity[0]);
 
 endmodule

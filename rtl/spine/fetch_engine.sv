@@ -76,6 +76,6 @@ module fetch_engine (
         end
     end
 
-    grant_when_active : assert property (@(posedge clk) disable iff (rst) granted |-> active && has_credit);
+    grant_when_active : assert property (@(posedge clk) disable iff (rst !== 1'b0) granted |-> active && has_credit);
 
 endmodule

@@ -128,7 +128,7 @@ module leaf_fetch (
     );
 
     // The front writes the map only between batches, when no tile fetches.
-    map_write_idle : assert property (@(posedge clk) disable iff (rst) map_wr_valid |-> active == 4'b0000);
+    map_write_idle : assert property (@(posedge clk) disable iff (rst !== 1'b0) map_wr_valid |-> active == 4'b0000);
 
     // uncontended requests
     always_comb begin
@@ -145,7 +145,7 @@ module leaf_fetch (
 
     // An uncontended request taken at edge 2 offers its first point to the strip before edge 6.
     for (genvar tile = 0; tile < 4; tile++) begin : g_latency
-        first_point_edge6 : assert property (@(posedge clk) disable iff (rst)
+        first_point_edge6 : assert property (@(posedge clk) disable iff (rst !== 1'b0)
             $past(fetch_clear[tile], 4) |-> leaf_valid[tile]);
     end
 

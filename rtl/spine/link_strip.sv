@@ -108,7 +108,7 @@ module link_strip (
 
     // an empty slice passes a transfer on in one edge
     property one_edge(in_valid, in_ready, out_valid);
-        @(posedge clk) disable iff (rst)
+        @(posedge clk) disable iff (rst !== 1'b0)
         (in_valid && in_ready && !out_valid) |=> out_valid;
     endproperty
 

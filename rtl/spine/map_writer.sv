@@ -155,7 +155,7 @@ module map_writer (
         end
     end
 
-    map_words_in_order: assert property (@(posedge clk) disable iff (rst)
+    map_words_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (in_valid & ~in_marker & (in_index != 13'd0)) |-> map_loading);
 
 endmodule

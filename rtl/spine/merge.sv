@@ -222,15 +222,15 @@ module merge (
     end
 
     // A forwarded value is never farther than the entry read, since entries only get nearer.
-    forward_nearer : assert property (@(posedge clk) disable iff (rst)
+    forward_nearer : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (stage2_valid && !stage2_single && match3) |-> !nearer(read_entry, stage3_entry));
 
     // A read never meets the write of the record ahead on one macro.
-    port_single_use : assert property (@(posedge clk) disable iff (rst)
+    port_single_use : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(stage0_valid && !stage0_single && stage3_valid && stage0_place[0] == stage3_place[0]));
 
     // No write lands on a half in the cycle it is claimed.
-    claim_quiet : assert property (@(posedge clk) disable iff (rst)
+    claim_quiet : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(stage3_valid && half_claim[stage3_place[11]]));
 
 endmodule

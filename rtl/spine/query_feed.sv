@@ -246,22 +246,22 @@ module query_feed (
     // Checks
     // ----------------------------------------------------------------------
 
-    assign_when_idle: assert property (@(posedge clk) disable iff (rst)
+    assign_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         assign_valid |-> (idle & (assign_count != 9'd0) & (held == 2'd0) & (in_flight == 2'd0)));
 
-    word_expected: assert property (@(posedge clk) disable iff (rst)
+    word_expected: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         word_valid |-> (in_flight != 2'd0));
 
-    buffer_no_overflow: assert property (@(posedge clk) disable iff (rst)
+    buffer_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         word_valid |-> (held != 2'd2));
 
-    entries_after_job: assert property (@(posedge clk) disable iff (rst)
+    entries_after_job: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         query_valid |-> job_taken);
 
-    fetched_before_sent: assert property (@(posedge clk) disable iff (rst)
+    fetched_before_sent: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         send |-> (send_left > fetch_left));
 
-    chunk_within_job: assert property (@(posedge clk) disable iff (rst)
+    chunk_within_job: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         ~chunk_done |-> ({4'd0, chunk_left} <= fetch_left));
 
 endmodule

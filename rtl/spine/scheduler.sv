@@ -357,19 +357,19 @@ module scheduler (
     // Checks
     // ----------------------------------------------------------------------
 
-    batch_on_free_table: assert property (@(posedge clk) disable iff (rst)
+    batch_on_free_table: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         batch_start |-> (table_free[batch_start_parity] & ~in_binning[batch_start_parity]));
 
-    claim_only_free_half: assert property (@(posedge clk) disable iff (rst)
+    claim_only_free_half: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (half_claim != 2'b00) |-> ((half_claim & ~half_free) == 2'b00));
 
-    job_after_claim: assert property (@(posedge clk) disable iff (rst)
+    job_after_claim: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         take_valid |-> (claimed & (take_count != 9'd0)));
 
-    job_to_free_tile: assert property (@(posedge clk) disable iff (rst)
+    job_to_free_tile: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         take_valid |-> feed_idle[take_tile]);
 
-    descriptors_answered_in_order: assert property (@(posedge clk) disable iff (rst)
+    descriptors_answered_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         batch_searched |-> ((outstanding != 3'd0) | describe_done));
 
 endmodule

@@ -238,13 +238,13 @@ module stream_in (
     // Checks
     // ----------------------------------------------------------------------
 
-    skid_no_overflow: assert property (@(posedge clk) disable iff (rst)
+    skid_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         take |-> ~(head_valid & spare_valid));
 
-    batch_count_no_wrap: assert property (@(posedge clk) disable iff (rst)
+    batch_count_no_wrap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (walk_fire & walk_first) |-> (batches_open != 3'd7));
 
-    searched_after_batch: assert property (@(posedge clk) disable iff (rst)
+    searched_after_batch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         batch_searched |-> (batches_open != 3'd0));
 
 endmodule

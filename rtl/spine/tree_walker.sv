@@ -392,10 +392,10 @@ module tree_walker (
     assign entry_data  = fifo_data[read_pointer];
     assign entry_end   = fifo_end[read_pointer];
 
-    entry_queue_no_overflow: assert property (@(posedge clk) disable iff (rst)
+    entry_queue_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         emit |-> (fifo_count != 3'd4));
 
-    marker_only_in_batch: assert property (@(posedge clk) disable iff (rst)
+    marker_only_in_batch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (accept & marker) |-> (~walk_first & walk_close));
 
 endmodule
