@@ -39,4 +39,4 @@ tool-versions:
 
 # ----------------------------------------------------------- simulation
 # Four-state simulation of the project's own benches, one thread a run.
-SIM_RUN          = $(SIM_TOOL) sim --threads 1 --cache $(BUILD)/sim_cache
+SIM_RUN          = $(SIM_TOOL) sim --threads 1 --build-threads 1 --cache $(BUILD)/sim_cache
