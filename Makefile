@@ -208,3 +208,5 @@ check-floorplan-engine: $(ENGINE_PLACED).odb
 
 early-engine: $(ENGINE_PLACED).odb
 	signoff run signoff/ann_engine.toml --early $(ENGINE_PLACED).def
+
+include scripts/own_checks.mk

@@ -50,6 +50,7 @@ step lint make lint
 step tile_function signoff_step tile_function signoff/ann_tile.toml --only lock,design,bench,mutants
 step engine_function signoff_step engine_function signoff/ann_engine.toml --only lock,design,bench,mutants
 step leaf_fetch_bench make bench-leaf-fetch
+step reset_xcheck make reset-xcheck
 
 # tile layout
 step tile_flow make tile
@@ -61,6 +62,10 @@ step tile_early make early-tile
 step engine_flow make engine
 step engine_floorplan make check-floorplan-engine
 step engine_early make early-engine
+
+# own checks of the layouts
+step own_checks make scan-shift-tile scan-shift-engine slvt-share
+step own_checks_fail make own-checks-bad
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,89 @@
+# ==========================================================================
+# own_checks.mk : scan shift, reset X and SLVT share checks
+# ==========================================================================
+
+.PHONY: own-checks own-checks-bad scan-shift-tile scan-shift-engine \
+        reset-xcheck slvt-share scan-shift-bad reset-xcheck-bad slvt-share-bad
+
+OWN          := $(BUILD)/own_checks
+KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
+
+# SoC leakage budget, in percent of the logic cells at each level
+SLVT_LIMIT   := 25
+
+# The tile is checked on its final layout and the top on its latest stage.
+OWN_TILE_NETLIST := $(TILE_FINAL).v
+OWN_TILE_DEF     := $(TILE_FINAL).def
+OWN_ENGINE_DEF   := $(ENGINE_PLACED).def
+
+TILE_MODELS   := $(foreach macro,$(TILE_MACROS),model/sram/$(macro).sv)
+ENGINE_MODELS := $(sort $(wildcard model/sram/*.sv))
+
+own-checks: scan-shift-tile scan-shift-engine reset-xcheck slvt-share
+
+# ============================================================ scan shift
+scan_shift = SIM_RUN="$(SIM_RUN)" KIT_MODELS=$(KIT_MODELS) scripts/scan_shift.sh
+
+scan-shift-tile: $(TILE_FINAL).odb
+	MACRO_MODELS="$(TILE_MODELS)" $(scan_shift) ann_tile $(OWN)/scan_tile $(OWN_TILE_NETLIST)
+
+# The top's netlist is written from its DEF, and each tile is simulated
+# with the tile's own final netlist, so chains 0 to 15 run through it.
+scan-shift-engine: $(ENGINE_PLACED).odb $(TILE_FINAL).odb
+	@mkdir -p $(OWN)/scan_engine
+	SCAN_DEF=$(OWN_ENGINE_DEF) SCAN_NETLIST=$(OWN)/scan_engine/ann_engine.v \
+	SCAN_LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(ENGINE_MACROS),$(LEF_DIR)/$(macro).lef) $(TILE_LEF)" \
+	SCAN_LIBS="$(foreach macro,$(ENGINE_MACROS),$(LIB_DIR)/$(macro).lib) $(TILE_LIB)" \
+	openroad -exit -no_splash -no_init -threads 1 scripts/scan_netlist.tcl \
+	    > $(OWN)/scan_engine/netlist.log 2>&1 || { tail -20 $(OWN)/scan_engine/netlist.log; exit 1; }
+	MACRO_MODELS="$(ENGINE_MODELS)" $(scan_shift) ann_engine $(OWN)/scan_engine \
+	    $(OWN)/scan_engine/ann_engine.v $(OWN_TILE_NETLIST)
+
+# Both broken tiles must fail: the exchanged SI nets leave five flops off
+# their chain, and the open SI pin leaves one chain without a match.
+scan-shift-bad: $(TILE_FINAL).odb
+	@mkdir -p $(OWN)/scan_swap $(OWN)/scan_cut
+	tests/cases/scan_bad_chain.py $(OWN_TILE_NETLIST) $(OWN)/scan_swap/ann_tile.v swap
+	if MACRO_MODELS="$(TILE_MODELS)" $(scan_shift) ann_tile $(OWN)/scan_swap $(OWN)/scan_swap/ann_tile.v \
+	    > $(OWN)/scan_swap/check.log 2>&1; then echo "scan_shift passed a chain with exchanged flops"; exit 1; fi
+	grep "^MISS  ann_tile: .* flops on chains 0 to 3" $(OWN)/scan_swap/check.log
+	tests/cases/scan_bad_chain.py $(OWN_TILE_NETLIST) $(OWN)/scan_cut/ann_tile.v cut
+	if MACRO_MODELS="$(TILE_MODELS)" $(scan_shift) ann_tile $(OWN)/scan_cut $(OWN)/scan_cut/ann_tile.v \
+	    > $(OWN)/scan_cut/check.log 2>&1; then echo "scan_shift passed a chain with an open SI pin"; exit 1; fi
+	grep "^CHAIN [0-3] NONE" $(OWN)/scan_cut/check.log
+	@echo "scan_shift failed on both broken chains, as it must"
+
+# ========================================================= reset X check
+reset_xcheck = SIM_RUN="$(SIM_RUN)" scripts/reset_xcheck.sh
+
+reset-xcheck:
+	$(reset_xcheck) ann_tile $(OWN)/xcheck $(TILE_RTL) $(TILE_MODELS)
+	$(reset_xcheck) ann_engine $(OWN)/xcheck $(ENGINE_RTL) $(ENGINE_MODELS)
+
+# The copy leaves s_axis_tready without its reset.
+reset-xcheck-bad:
+	tests/cases/reset_drop.sh $(OWN)/reset_drop
+	if $(reset_xcheck) ann_engine $(OWN)/reset_drop $(addprefix $(OWN)/reset_drop/,$(ENGINE_RTL) $(ENGINE_MODELS)) \
+	    > $(OWN)/reset_drop/check.log 2>&1; then echo "reset_xcheck passed an unreset ready"; exit 1; fi
+	grep -m1 "^XCHECK MISS clk .* = x000" $(OWN)/reset_drop/check.log
+	@echo "reset_xcheck failed on the unreset ready, as it must"
+
+# ============================================================ SLVT share
+slvt-share: $(TILE_FINAL).odb $(ENGINE_PLACED).odb
+	@mkdir -p $(OWN)
+	tclsh scripts/slvt_share.tcl $(OWN_TILE_DEF) $(SLVT_LIMIT) > $(OWN)/slvt_ann_tile.rpt || { cat $(OWN)/slvt_ann_tile.rpt; exit 1; }
+	tclsh scripts/slvt_share.tcl $(OWN_ENGINE_DEF) $(SLVT_LIMIT) > $(OWN)/slvt_ann_engine.rpt || { cat $(OWN)/slvt_ann_engine.rpt; exit 1; }
+	@grep -h "^slvt_share:" $(OWN)/slvt_ann_tile.rpt $(OWN)/slvt_ann_engine.rpt
+
+# Ten logic cells with three SLVT must fail, twelve with three must pass.
+slvt-share-bad:
+	@mkdir -p $(OWN)
+	tests/cases/slvt_def.sh $(OWN)/slvt_over.def 3 7
+	if tclsh scripts/slvt_share.tcl $(OWN)/slvt_over.def $(SLVT_LIMIT) > $(OWN)/slvt_over.rpt; then \
+	    echo "slvt_share passed 30% SLVT"; exit 1; fi
+	grep "^MISS  slvt_case: SLVT 30.00% of 10 cells" $(OWN)/slvt_over.rpt
+	tests/cases/slvt_def.sh $(OWN)/slvt_at_limit.def 3 9
+	tclsh scripts/slvt_share.tcl $(OWN)/slvt_at_limit.def $(SLVT_LIMIT) | grep "^slvt_share: slvt_case, SLVT 25.00% of 12 cells"
+	@echo "slvt_share failed above the limit and passed at it, as it must"
+
+own-checks-bad: scan-shift-bad reset-xcheck-bad slvt-share-bad
