@@ -87,7 +87,8 @@
       "+test=full_store +seed=8",
       "+test=parity_n2 +seed=9",
       "+test=merge_single +seed=10"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ann_model_pkg.sv",

@@ -185,10 +185,12 @@ are decided.
        leaf, the result macros bound the engine at exactly 0.400 pairs a cycle,
        with no margin (section Result-memory bandwidth).
      - low
-     - None yet. It meets the requirement only if the merge and the drain
-       leave no macro cycle idle while either waits.
-     - no run, since merge_single covers only the case without copies
-     - open
+     - None yet. The engine run merge_single measures 357.9 pairs a thousand
+       cycles for two such batches. Two batches of exactly 256 chunks each
+       also started two rounds while the searched batch could still free
+       chunks, which adds to the loss.
+     - engine run merge_single (``copy_pairs_per_kcycle``)
+     - open, 357.9 against 400
    * - R17
      - The rule that ``s_axis_tready`` is low while TDEST is 1 needs a path
        from the ``s_axis_tdest`` port to the ``s_axis_tready`` port, which has

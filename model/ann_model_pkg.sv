@@ -125,6 +125,7 @@ package ann_model_pkg;
         bit          packet_open;
         logic [1:0]  packet_dest;
         int          packet_beats;
+        bit          batch_done;
         bit          batch_map_valid;
         logic [63:0] batch_queries [BATCH_QUERIES];
 
@@ -150,6 +151,7 @@ package ann_model_pkg;
             packet_open = 1'b0;
             packet_dest = '0;
             packet_beats = 0;
+            batch_done = 1'b0;
             batch_map_valid = 1'b0;
             for (int q = 0; q < BATCH_QUERIES; q++) begin
                 batch_queries[q] = '0;
@@ -306,6 +308,7 @@ package ann_model_pkg;
                 packet_open = 1'b1;
                 packet_dest = dest;
                 packet_beats = 0;
+                batch_done = 1'b0;
                 if (dest == DEST_MAP) begin
                     map_valid = 1'b0;
                 end
@@ -329,6 +332,12 @@ package ann_model_pkg;
                     end else begin
                         dropped++;
                     end
+
+                    // a full batch is complete at its last query beat, before TLAST
+                    if (packet_beats == BATCH_BEATS) begin
+                        finish_batch(batch_count(BATCH_BEATS));
+                        batch_done = 1'b1;
+                    end
                 end
                 DEST_MAP: begin
                     if (packet_beats <= TREE_BEATS) begin
@@ -350,19 +359,24 @@ package ann_model_pkg;
             end
         endfunction
 
+        // two queries a beat, less the last upper lane when it is not valid
+        function int batch_count(int beats);
+            int count;
+            count = 2 * beats;
+            if (!batch_queries[count - 1][63]) begin
+                count--;
+            end
+            return count;
+        endfunction
+
         // a packet ends at TLAST, or early when cut by TUSER
         function void close_packet();
-            int beats;
-            int count;
             packet_open = 1'b0;
             case (packet_dest)
                 DEST_BATCH: begin
-                    beats = (packet_beats > BATCH_BEATS) ? BATCH_BEATS : packet_beats;
-                    count = 2 * beats;
-                    if (!batch_queries[count - 1][63]) begin
-                        count--;
+                    if (!batch_done) begin
+                        finish_batch(batch_count(packet_beats));
                     end
-                    finish_batch(count);
                 end
                 DEST_MAP: begin
                     map_valid = (packet_beats >= MAP_BEATS);

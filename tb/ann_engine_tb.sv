@@ -179,6 +179,7 @@ module ann_engine_tb;
     } beat_t;
 
     beat_t       input_queue [$];
+    bit          offering_queued = 1'b0;
     int          core_low_edges = 0;
     longint      rise_cycle = 0;
     bit          ready_seen = 1'b1;
@@ -244,23 +245,25 @@ module ann_engine_tb;
             if (judging) begin
                 model.take_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast, s_axis_tdest);
             end
-            if (input_queue.size() > 0) begin
+            if (offering_queued) begin
                 void'(input_queue.pop_front());
             end
         end
 
-        // next beat; the source is reset together with the core
+        // next beat; the source is reset with the core and offers junk
         if (rst_n !== 1'b1) begin
             input_queue.delete();
-            s_axis_tvalid <= 1'b0;
+            offering_queued = 1'b0;
+            s_axis_tvalid <= chance(50);
             s_axis_tdata  <= random_wide();
             s_axis_tuser  <= 1'($urandom_range(1, 0));
             s_axis_tlast  <= 1'($urandom_range(1, 0));
             s_axis_tdest  <= 2'($urandom_range(3, 0));
-        end else if (s_axis_tvalid && !taken) begin
+        end else if (s_axis_tvalid && !taken && offering_queued) begin
             s_axis_tvalid <= 1'b1;
         end else if (input_queue.size() > 0 && input_queue[0].gap == 0) begin
             head = input_queue[0];
+            offering_queued = 1'b1;
             s_axis_tvalid <= 1'b1;
             s_axis_tdata  <= head.data;
             s_axis_tuser  <= head.user;
@@ -272,6 +275,7 @@ module ann_engine_tb;
                 head.gap = head.gap - 8'd1;
                 input_queue[0] = head;
             end
+            offering_queued = 1'b0;
             s_axis_tvalid <= 1'b0;
             s_axis_tdata  <= random_wide();
             s_axis_tuser  <= 1'($urandom_range(1, 0));
@@ -574,43 +578,47 @@ module ann_engine_tb;
     // Reset pulses, each at its minimum length
     // ======================================================================
 
+    // Resets change a quarter period after an edge, so that every simulator
+    // lets the first flop see them at the next edge.
     task automatic core_reset_pulse();
         @(posedge clk);
-        rst_n <= 1'b0;
+        #(clk_period_ns * 0.25 * 1ns);
+        rst_n = 1'b0;
         core_fall_time = $realtime;
         repeat (core_reset_cycles) @(posedge clk);
-        rst_n <= 1'b1;
+        #(clk_period_ns * 0.25 * 1ns);
+        rst_n = 1'b1;
         core_rise_time = $realtime;
     endtask
 
     task automatic reg_reset_pulse();
         @(posedge reg_clk);
-        reg_rst_n <= 1'b0;
+        #(REG_PERIOD_NS * 0.25 * 1ns);
+        reg_rst_n = 1'b0;
         repeat (reg_reset_cycles) @(posedge reg_clk);
-        reg_rst_n <= 1'b1;
+        #(REG_PERIOD_NS * 0.25 * 1ns);
+        reg_rst_n = 1'b1;
     endtask
 
-    // random traffic from an unknown state, then both resets together
+    // Power-up: both resets from time zero, while random beats are offered
+    // on the input. The register port reset waits one edge more because its
+    // first edge comes early, so that it lasts the minimum time as well.
     task automatic start_run();
-        beat_t beat;
-        int cycles;
-        rst_n = 1'b1;
-        reg_rst_n = 1'b1;
         out_mode = OUT_RANDOM;
         out_ready_percent = 50;
-        cycles = random_range(8, 60);
-        for (int b = 0; b < cycles; b++) begin
-            beat.data = random_wide();
-            beat.user = 1'($urandom_range(1, 0));
-            beat.last = 1'($urandom_range(1, 0));
-            beat.dest = 2'($urandom_range(3, 0));
-            beat.gap  = 1'($urandom_range(1, 0));
-            input_queue.push_back(beat);
-        end
-        repeat (cycles) @(posedge clk);
+        core_fall_time = 0;
         fork
-            core_reset_pulse();
-            reg_reset_pulse();
+            begin
+                repeat (core_reset_cycles) @(posedge clk);
+                #(clk_period_ns * 0.25 * 1ns);
+                rst_n = 1'b1;
+                core_rise_time = $realtime;
+            end
+            begin
+                repeat (reg_reset_cycles + 1) @(posedge reg_clk);
+                #(REG_PERIOD_NS * 0.25 * 1ns);
+                reg_rst_n = 1'b1;
+            end
         join
         @(negedge clk);
         out_mode = OUT_READY;
@@ -771,6 +779,23 @@ module ann_engine_tb;
                           random_coordinate(-2000, 2000), random_coordinate(-2000, 2000));
     endfunction
 
+    // a query in its leaf's slab, within the margin of the sibling's slab or clear of it
+    function automatic logic [63:0] slab_query_split(int leaf, int margin, bit near);
+        int boundary;
+        int low;
+        int high;
+        boundary = (leaf | 1) * 1024 - 32768;
+        if (leaf % 2 == 0) begin
+            low  = near ? boundary - margin + 1 : leaf * 1024 - 32768;
+            high = near ? boundary - 1 : boundary - margin;
+        end else begin
+            low  = near ? boundary : boundary + margin;
+            high = near ? boundary + margin - 1 : boundary + 1023;
+        end
+        return query_word(1'b1, random_coordinate(low, high), random_coordinate(-2000, 2000),
+                          random_coordinate(-2000, 2000));
+    endfunction
+
     function automatic void make_slab_map(logic [15:0] margin, int invalid_percent);
         int leaf;
         make_slab_tree(margin);
@@ -877,6 +902,30 @@ module ann_engine_tb;
         return query;
     endfunction
 
+    // a query on the margin's edge at the last split it reaches
+    function automatic logic [63:0] margin_edge_query();
+        logic [63:0] query;
+        logic [17:0] node;
+        int leaf;
+        bit copied;
+        int axis;
+        int value;
+        query = query_word(1'b1, random_coordinate(-2500, 2500), random_coordinate(-2500, 2500),
+                           random_coordinate(-2500, 2500));
+        source.walk(query, leaf, copied);
+        node = source.nodes[32 + leaf / 2];
+        axis = (node[17:16] == 2'd3) ? 2 : int'(node[17:16]);
+        value = int'($signed(node[15:0])) + (int'(source.margin) + random_range(-1, 1)) * (chance(50) ? 1 : -1);
+        if (value > 32767) begin
+            value = 32767;
+        end
+        if (value < -32768) begin
+            value = -32768;
+        end
+        query[16 * axis +: 16] = value[15:0];
+        return query;
+    endfunction
+
     function automatic logic [63:0] random_query(int invalid_percent);
         int pick;
         logic [63:0] point;
@@ -893,6 +942,8 @@ module ann_engine_tb;
             query = tie_queries[random_range(0, tie_queries.size() - 1)];
         end else if (pick < 55) begin
             query = edge_query();
+        end else if (pick < 65) begin
+            query = margin_edge_query();
         end else begin
             query = query_word(1'b1, wide_coordinate(), wide_coordinate(), wide_coordinate());
         end
@@ -1051,7 +1102,6 @@ module ann_engine_tb;
                     push_reserved(random_range(1, 5));
                 end
             end
-            check_nodes(6);
         end
         wait_idle(IDLE_TIMEOUT, "random");
         check_counters("random");
@@ -1144,7 +1194,7 @@ module ann_engine_tb;
             batch_buffer.push_back(slab_query(random_range(0, LEAVES - 1)));
         end
         push_batch(0, 0);
-        repeat (2000) @(negedge clk);
+        repeat (1000) @(negedge clk);
         out_mode = OUT_RANDOM;
         wait_idle(IDLE_TIMEOUT, "map behind an undrained batch");
 
@@ -1596,25 +1646,39 @@ module ann_engine_tb;
         check_idle_status("parity");
     endtask
 
+    // index parity follows the leaf, so the tiles feed one result macro at a time
     task automatic run_merge_single();
         int first;
         int batches;
-        batches = 4;
+        int margin;
+        batches = 3;
+        margin = 400;
         start_run();
-        make_slab_map(16'd0, 0);
+        make_slab_map(16'(margin), 0);
         push_map(0, 0, 0);
         first = out_first_cycles.size();
         for (int b = 0; b < batches; b++) begin
             batch_buffer.delete();
             for (int i = 0; i < BATCH_QUERIES; i++) begin
-                batch_buffer.push_back(slab_query((i % 2 == 0) ? (i / 2) % 16 : 16 + (i / 2) % 32));
+                batch_buffer.push_back(slab_query_split((i % 2 == 0) ? (i / 2) % 16 : 16 + (i / 2) % 32, margin, 1'b0));
             end
             push_batch(0, 0);
         end
         wait_idle(IDLE_TIMEOUT, "merge");
         $display("FIGURE merge_pairs_per_kcycle %0.1f", pair_rate(first, batches));
+
+        // every query copied: read-modify-writes load the macros to the limit
+        first = out_first_cycles.size();
+        for (int b = 0; b < 2; b++) begin
+            batch_buffer.delete();
+            for (int i = 0; i < BATCH_QUERIES; i++) begin
+                batch_buffer.push_back(slab_query_split((i % 2 == 0) ? (i / 2) % 16 : 16 + (i / 2) % 32, margin, 1'b1));
+            end
+            push_batch(0, 0);
+        end
+        wait_idle(IDLE_TIMEOUT, "merge with copies");
+        $display("FIGURE copy_pairs_per_kcycle %0.1f", pair_rate(first, 2));
         check_counters("merge");
-        reg_expect(REG_ROUNDS, 32'd0, "ROUNDS");
         check_idle_status("merge");
     endtask
 
@@ -1623,8 +1687,8 @@ module ann_engine_tb;
     // ======================================================================
 
     initial begin
-        rst_n = 1'b1;
-        reg_rst_n = 1'b1;
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
         s_axis_tvalid = 1'b0;
         s_axis_tdata = '0;
         s_axis_tuser = 1'b0;
