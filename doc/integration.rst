@@ -83,18 +83,23 @@ Pin placement
 =============
 
 The streams and the register port are placed on the south edge in the NoC
-bridge's pin order. The order is not frozen yet. It will be frozen with the
-outline and written by the top's pin script (flow/engine/pins.tcl), and the
-following table will then be filled from that script.
+bridge's pin order, which the top's pin script (flow/engine/pins.tcl) writes.
+The first layout places them as in the following table, on M5 at a pitch of
+0.144 um, each bus from bit 0 upwards. The order is frozen with the outline,
+which has not happened yet.
 
-=====  ====================  ===============================
-order  pin group             position from the west edge (um)
-=====  ====================  ===============================
-1      not frozen            not frozen
-=====  ====================  ===============================
+=====  =====================================================  ====================
+order  pins                                                   x from the west (um)
+=====  =====================================================  ====================
+1      ``clk``, ``rst_n``                                     from 154.24
+2      ``s_axis_*`` (133 pins)
+3      ``m_axis_*`` (68 pins)
+4      ``reg_*`` request, address, data, acknowledge (77)
+5      ``reg_clk``, ``reg_rst_n``                             to 194.84
+=====  =====================================================  ====================
 
-The scan and test ports are placed on the north edge. The pins of the clocks
-and resets are placed by the same script and are not frozen yet either.
+The scan and test ports are placed on the north edge at a pitch of
+0.288 um.
 
 Power
 =====
@@ -110,16 +115,16 @@ Hand-off views
 ==============
 
 The views that the engine hands to chip integration are listed in the
-following table. The make target that builds them is planned and does not
-exist yet.
+following table. The tile's views are built by ``make tile``. The top's are
+planned and do not exist yet, because the top is not routed.
 
 =========  ============================================================  =========
 view       contents                                                      built by
 =========  ============================================================  =========
-GDS        the tile, and the top merged with the tile                    planned
-LEF        abstracts of the tile and the top                             planned
-Liberty    timing models of the tile and the top at SS and FF            planned
-netlist    final Verilog of the tile and the top                         planned
+GDS        the tile, and the top merged with the tile                    tile only
+LEF        abstracts of the tile and the top                             tile only
+Liberty    timing models of the tile and the top at SS and FF            tile only
+netlist    final Verilog of the tile and the top                         tile only
 SPEF       parasitics of each level at each corner                       planned
 SDC        constraints of the top in the modes ``func`` and ``shift``    planned
 =========  ============================================================  =========
