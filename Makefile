@@ -61,7 +61,7 @@ TILE_SCAN    := $(TILE)/scan/ann_tile
 TILE_GRID    := $(TILE)/grid/ann_tile
 TILE_PLACED  := $(TILE)/place/ann_tile
 
-tile: views-tile gds-tile
+tile: views-tile eco-tile
 
 # ------------------------------------------------------------- synthesis
 synth-tile: $(TILE_NETLIST)
@@ -196,6 +196,7 @@ FORCE:
 
 include flow/engine/engine.mk
 include flow/tile/backend.mk
+include flow/tile/eco.mk
 
 # ========================================================== engine checks
 .PHONY: check-floorplan-engine early-engine

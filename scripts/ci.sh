@@ -54,7 +54,7 @@ step reset_xcheck make reset-xcheck
 
 # tile layout
 step tile_flow make tile
-step tile_verdict scripts/flow_verdict.sh ann_tile build/ann_tile/final/ann_tile.log
+step tile_verdict scripts/flow_verdict.sh ann_tile build/ann_tile/eco/ann_tile.log after
 step tile_floorplan make check-floorplan-tile
 step floorplan_check_fails make check-floorplan-bad
 step tile_early make early-tile

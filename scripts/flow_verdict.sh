@@ -2,13 +2,14 @@
 # ==========================================================================
 # flow_verdict.sh : router faults and negative slack against pending
 # ==========================================================================
-# Usage: flow_verdict.sh LEVEL LOG. Reads the final stage's summary lines
-# and fails on router violations or negative slack that signoff/pending
-# does not list for the level.
+# Usage: flow_verdict.sh LEVEL LOG [TAG]. Reads the last stage's summary
+# lines (TAG: setup worst ...; default final) and fails on router
+# violations or negative slack that signoff/pending does not list.
 
 set -u
 level=$1
 log=$2
+tag=${3:-final}
 pending=signoff/pending
 
 if [ ! -s "$log" ]; then
@@ -46,7 +47,7 @@ while read -r corner setup hold; do
         misses=$((misses + 1))
     fi
     echo "flow_verdict: $level $corner setup $setup ps, hold $hold ps"
-done < <(sed -n 's/^final: \([A-Z]*\) setup worst \([-0-9.]*\) ps.*hold worst \([-0-9.]*\) ps.*/\1 \2 \3/p' "$log")
+done < <(sed -n "s/^$tag: \([A-Z]*\) setup worst \([-0-9.]*\) ps.*hold worst \([-0-9.]*\) ps.*/\1 \2 \3/p" "$log")
 if [ "$corners" -lt 2 ]; then
     echo "flow_verdict: $corners corners reported in $log, two expected"
     exit 1

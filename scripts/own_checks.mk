@@ -11,9 +11,10 @@ KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 # SoC leakage budget, in percent of the logic cells at each level
 SLVT_LIMIT   := 25
 
-# The tile is checked on its final layout and the top on its latest stage.
-OWN_TILE_NETLIST := $(TILE_FINAL).v
-OWN_TILE_DEF     := $(TILE_FINAL).def
+# The tile is checked on its layout after the hold repair and the top on
+# its latest stage.
+OWN_TILE_NETLIST := $(TILE)/eco/ann_tile.v
+OWN_TILE_DEF     := $(TILE)/eco/ann_tile.def
 OWN_ENGINE_DEF   := $(ENGINE_PLACED).def
 
 TILE_MODELS   := $(foreach macro,$(TILE_MACROS),model/sram/$(macro).sv)
@@ -24,12 +25,12 @@ own-checks: scan-shift-tile scan-shift-engine reset-xcheck slvt-share
 # ============================================================ scan shift
 scan_shift = SIM_RUN="$(SIM_RUN)" KIT_MODELS=$(KIT_MODELS) scripts/scan_shift.sh
 
-scan-shift-tile: $(TILE_FINAL).odb
+scan-shift-tile: $(TILE)/eco/ann_tile.odb
 	MACRO_MODELS="$(TILE_MODELS)" $(scan_shift) ann_tile $(OWN)/scan_tile $(OWN_TILE_NETLIST)
 
 # The top's netlist is written from its DEF, and each tile is simulated
 # with the tile's own final netlist, so chains 0 to 15 run through it.
-scan-shift-engine: $(ENGINE_PLACED).odb $(TILE_FINAL).odb
+scan-shift-engine: $(ENGINE_PLACED).odb $(TILE)/eco/ann_tile.odb
 	@mkdir -p $(OWN)/scan_engine
 	SCAN_DEF=$(OWN_ENGINE_DEF) SCAN_NETLIST=$(OWN)/scan_engine/ann_engine.v \
 	SCAN_LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(ENGINE_MACROS),$(LEF_DIR)/$(macro).lef) $(TILE_LEF)" \
@@ -41,7 +42,7 @@ scan-shift-engine: $(ENGINE_PLACED).odb $(TILE_FINAL).odb
 
 # Both broken tiles must fail: the exchanged SI nets leave five flops off
 # their chain, and the open SI pin leaves one chain without a match.
-scan-shift-bad: $(TILE_FINAL).odb
+scan-shift-bad: $(TILE)/eco/ann_tile.odb
 	@mkdir -p $(OWN)/scan_swap $(OWN)/scan_cut
 	tests/cases/scan_bad_chain.py $(OWN_TILE_NETLIST) $(OWN)/scan_swap/ann_tile.v swap
 	if MACRO_MODELS="$(TILE_MODELS)" $(scan_shift) ann_tile $(OWN)/scan_swap $(OWN)/scan_swap/ann_tile.v \
@@ -69,7 +70,7 @@ reset-xcheck-bad:
 	@echo "reset_xcheck failed on the unreset ready, as it must"
 
 # ============================================================ SLVT share
-slvt-share: $(TILE_FINAL).odb $(ENGINE_PLACED).odb
+slvt-share: $(TILE)/eco/ann_tile.odb $(ENGINE_PLACED).odb
 	@mkdir -p $(OWN)
 	tclsh scripts/slvt_share.tcl $(OWN_TILE_DEF) $(SLVT_LIMIT) > $(OWN)/slvt_ann_tile.rpt || { cat $(OWN)/slvt_ann_tile.rpt; exit 1; }
 	tclsh scripts/slvt_share.tcl $(OWN_ENGINE_DEF) $(SLVT_LIMIT) > $(OWN)/slvt_ann_engine.rpt || { cat $(OWN)/slvt_ann_engine.rpt; exit 1; }

@@ -7,8 +7,8 @@ design = "designs/ann_tile.json"
 
 [files]
 synth = "build/ann_tile/synth/ann_tile.v"
-def   = "build/ann_tile/final/ann_tile.def"
-gds   = "build/ann_tile/final/ann_tile.gds"
+def   = "build/ann_tile/eco/ann_tile.def"
+gds   = "build/ann_tile/eco/ann_tile.gds"
 
 # modes
 [[mode]]
@@ -59,3 +59,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched in the layout flow"
+
+# test input with no test logic behind it
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile holds no clock gate, bypass or other test-only logic; the port keeps the tile's test interface equal to the top's"

@@ -67,9 +67,10 @@ $(TILE_FINAL).gds: $(TILE_FINAL).odb flow/tile/stream.py
 views-tile: $(TILE_VIEW_DIR)/ann_tile.lef \
             $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/ann_tile_$(corner).lib)
 
-$(TILE_VIEW_DIR)/ann_tile_%.lib: $(TILE_FINAL).odb $(TILE_VIEW_SDC) $(TILE_BACKEND) flow/tile/views.tcl
+# Views come from the database after the hold repair.
+$(TILE_VIEW_DIR)/ann_tile_%.lib: $(TILE)/eco/ann_tile.odb $(TILE_VIEW_SDC) $(TILE_BACKEND) flow/tile/views.tcl
 	@mkdir -p $(@D)
-	TILE_SDC=$(TILE_VIEW_SDC) TILE_CORNERS=$* STAGE_IN=$(TILE_FINAL).odb VIEW_OUT=$(@D)/ann_tile \
+	TILE_SDC=$(TILE_VIEW_SDC) TILE_CORNERS=$* STAGE_IN=$(TILE)/eco/ann_tile.odb VIEW_OUT=$(@D)/ann_tile \
 	$(PNR_RUN) -log $(@D)/ann_tile_$*.log flow/tile/views.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(@D)/ann_tile_$*.log; exit 1; }
 	@grep -h "^views:" $(@D)/ann_tile_$*.log
