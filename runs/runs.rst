@@ -26,6 +26,8 @@ R05    ann_tile    ceb91c2   detailed route    +0.5    0       -6.1    0        
 R06    ann_engine  fe41b82   placement         -100.2  -2,582  n/a     n/a       n/a    85,952.1
 R07    ann_engine  fe41b82   placement         +30.5   0       n/a     n/a       n/a    85,952.1
 R08    ann_engine  5cbc243   placement         -13.0   -27.8   n/a     n/a       n/a    84,766.2
+R09    ann_tile    27f84c4   hold repair       +2.9    0       +2.7    0         0      7,459.1
+R10    ann_tile    27f84c4   sign-off          +2.9    0       +2.7    0         0      7,459.1
 =====  ==========  ========  ================  ======  ======  ======  ========  =====  ========
 
 Slack before a built clock tree is with ideal clocks. The overflow column
@@ -95,8 +97,71 @@ routed tile, +30.5 ps. R08 adds the spine's own scan flops and chains (16 to
 19), which cost 43.5 ps at the worst path, and stays within the 37 ps allowed
 at placement. Its worst paths are in the tree walker's level registers.
 
+R09 Tile hold repair
+--------------------
+
+The routing stage had padded the port paths of R05 and then taken the
+padding back on 51 endpoints, because the inputs ``result_ready`` and
+``fetch_ready`` share their first cells with paths that keep only 1.8 and
+3.9 ps of setup at SS. The repair is a scripted stage on the routed database
+(flow/tile/eco.tcl). It reads the final database and its parasitics at SS
+and FF and pads every endpoint under 10 ps of hold at FF, keeping a change
+only while the changed cell keeps 2 ps of setup at SS and no worst figure
+gets worse. Sixteen delay buffers were placed and sixteen cells made weaker,
+and 28 nets were routed again. The slack figures of the table are the
+sign-off command's. Seventy endpoints stay under the 10 ps margin, because
+their paths keep only 10 to 15 ps of setup at SS and the smallest delay
+buffer costs about 24 ps there.
+
+========================  ==========  ==========
+figure                    R05         R09
+========================  ==========  ==========
+setup at SS, sign-off     +2.7 ps     +2.9 ps
+hold at FF, sign-off      -7.5 ps     +2.7 ps
+endpoints under 0 ps      16          0
+router violations         0           0
+logic cells               43,749      43,765
+========================  ==========  ==========
+
+R10 Tile sign-off
+-----------------
+
+The sign-off command ran whole on the tile after the hold repair (R09), on
+the database of commit 27f84c4, in 21 minutes, and recorded its figures in
+runs/signoff.csv. Its verdict::
+
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS ann_tile: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The main figures are listed in the following table.
+
+========================  ===============
+figure                    value
+========================  ===============
+setup slack at SS         +2.9 ps
+hold slack at FF          +2.7 ps
+clock latency at SS       169.0 ps
+clock skew                12.5 ps
+clock slew                50.6 ps
+power (workload)          40.3 mW
+static IR drop            0.70% (4.4 mV)
+utilization               64.6%
+========================  ===============
+
+The DRC deck ran on 36 of the die's 152 windows, which is the command's
+rule for a die of this size. Four mutants survived, within the bar: two in
+the job intake's admission, one on a leaf buffer's enable and one on the
+last slot's active flag. They still need better tests. The memories' power
+and timing rest on typical views, so power, IR drop and the slack of paths
+through them are estimates.
+
 Not run yet
 ===========
 
-The top's clock tree, routing, GDS and whole sign-off, the flat timing of
-the four instances, and a whole sign-off run of the tile.
+The top's clock tree, routing, GDS and whole sign-off, and the flat timing
+of the four instances.
