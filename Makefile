@@ -211,3 +211,4 @@ early-engine: $(ENGINE_PLACED).odb
 	signoff run signoff/ann_engine.toml --early $(ENGINE_PLACED).def
 
 include scripts/own_checks.mk
+include tools/equiv.mk

@@ -64,6 +64,10 @@ step engine_flow make engine
 step engine_floorplan make check-floorplan-engine
 step engine_early make early-engine
 
+# equivalence of each level's last netlist
+step equiv make equiv
+step equiv_fails make equiv-bad
+
 # own checks of the layouts
 step own_checks make scan-shift-tile scan-shift-engine slvt-share
 step own_checks_fail make own-checks-bad
