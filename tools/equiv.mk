@@ -90,7 +90,7 @@ equiv-tile-bad: equiv-tile-inputs
 # ================================================================== engine
 # The top is read from its last DEF. The tiles are black boxes, compared at
 # their pins through the tile's slow view, as the top's synthesis saw them.
-EQUIV_ENGINE_DEF   ?= $(ENGINE_PLACED).def
+EQUIV_ENGINE_DEF   ?= $(ENGINE_FINAL).def
 EQUIV_ENGINE        = $(EQUIV_DIR)/ann_engine
 EQUIV_ENGINE_NETLIST = $(EQUIV_DIR)/ann_engine_def.v
 EQUIV_ENGINE_STAGES = $(realpath $(ENGINE)/synth/stages)

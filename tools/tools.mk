@@ -23,6 +23,9 @@ SYNTH_EFFORT    ?= high
 # Stage scripts are sourced by the router with the thread count pinned.
 PNR_RUN          = $(PNR_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
+# Repair settings of the router's own, sourced by the layout stages.
+PNR_REPAIR_HOOK := tools/repair_hook.tcl
+
 # ------------------------------------------------------ version checks
 TOOL_VERSIONS    = $(SYNTH_TOOL):$(SYNTH_VERSION) $(PNR_TOOL):$(PNR_VERSION) \
                    $(SIM_TOOL):$(SIM_VERSION) $(EQUIV_TOOL):$(EQUIV_VERSION)
