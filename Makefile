@@ -197,6 +197,7 @@ FORCE:
 include flow/engine/engine.mk
 include flow/tile/backend.mk
 include flow/tile/eco.mk
+include flow/engine/backend.mk
 
 # ========================================================== engine checks
 .PHONY: check-floorplan-engine early-engine

@@ -61,6 +61,7 @@ step tile_early make early-tile
 
 # engine layout
 step engine_flow make engine
+step engine_verdict scripts/flow_verdict.sh ann_engine build/ann_engine/final/ann_engine.log
 step engine_floorplan make check-floorplan-engine
 step engine_early make early-engine
 

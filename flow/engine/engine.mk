@@ -28,7 +28,7 @@ ENGINE_GRID      := $(ENGINE)/grid/ann_engine
 ENGINE_PLACED    := $(ENGINE)/place/ann_engine
 ENGINE_IMAGE     := doc/images/ann_engine_placed.png
 
-engine: place-engine
+engine: gds-engine
 
 # ============================================================== synthesis
 synth-engine: $(ENGINE_NETLIST)

@@ -1,0 +1,73 @@
+# ==========================================================================
+# backend.mk : top clock tree, routing, final layout and GDS
+# ==========================================================================
+
+.PHONY: cts-engine route-engine final-engine gds-engine
+
+ENGINE_CTS     := $(ENGINE)/cts/ann_engine
+ENGINE_ROUTED  := $(ENGINE)/route/ann_engine
+ENGINE_FINAL   := $(ENGINE)/final/ann_engine
+ENGINE_BACKEND := $(ENGINE_SETUP) flow/engine/corners.tcl
+
+# Repair runs at the slow and fast corners together, each with the tile's
+# view at that corner.
+ENGINE_REPAIR_CORNERS := "SS FF"
+ENGINE_TILE_DIR       := $(patsubst %/,%,$(dir $(TILE_LEF)))
+ENGINE_TILE_VIEWS     := $(TILE_LEF) $(foreach corner,SS FF,$(ENGINE_TILE_DIR)/ann_tile_$(corner).lib)
+ENGINE_CORNER_VARS    := ENGINE_CORNERS=$(ENGINE_REPAIR_CORNERS) TILE_VIEW_DIR=$(ENGINE_TILE_DIR)
+
+# The router's own repair settings come from the tool include.
+ENGINE_REPAIR_VARS    := REPAIR_HOOK=$(PNR_REPAIR_HOOK)
+
+# ============================================================ clock tree
+cts-engine: $(ENGINE_CTS).odb
+
+$(ENGINE)/cts/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
+$(ENGINE)/cts/inputs.sum: FORCE $(ENGINE_PLACED).odb $(ENGINE_SDCS) $(ENGINE_TILE_VIEWS) $(ENGINE_BACKEND) \
+                          $(PNR_REPAIR_HOOK) flow/engine/cts.tcl
+	$(input_sum)
+
+$(ENGINE_CTS).odb: $(ENGINE)/cts/inputs.sum
+	$(call engine_stage,$(ENGINE_CORNER_VARS) $(ENGINE_REPAIR_VARS) STAGE_IN=$(ENGINE_PLACED).odb,flow/engine/cts.tcl)
+	@grep -h -E "^(tree|repaired|clock|cells):" $(basename $@).log
+
+# =============================================================== routing
+route-engine: $(ENGINE_ROUTED).odb
+
+$(ENGINE)/route/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
+$(ENGINE)/route/inputs.sum: FORCE $(ENGINE_CTS).odb $(ENGINE_SDCS) $(ENGINE_TILE_VIEWS) $(ENGINE_BACKEND) \
+                            flow/engine/route.tcl
+	$(input_sum)
+
+$(ENGINE_ROUTED).odb: $(ENGINE)/route/inputs.sum
+	$(call engine_stage,$(ENGINE_CORNER_VARS) STAGE_IN=$(ENGINE_CTS).odb,flow/engine/route.tcl)
+	@grep -h -E "^(global|clock|route):" $(basename $@).log
+
+# ======================================================== final layout
+final-engine: $(ENGINE_FINAL).odb
+
+$(ENGINE)/final/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
+$(ENGINE)/final/inputs.sum: FORCE $(ENGINE_ROUTED).odb $(ENGINE_SDCS) $(ENGINE_TILE_VIEWS) $(ENGINE_BACKEND) \
+                            flow/engine/finish.tcl
+	$(input_sum)
+
+$(ENGINE_FINAL).odb: $(ENGINE)/final/inputs.sum
+	$(call engine_stage,$(ENGINE_CORNER_VARS) STAGE_IN=$(ENGINE_ROUTED).odb,flow/engine/finish.tcl)
+	@grep -h -E "^(final|antenna|fill|clock|cells):" $(basename $@).log
+
+# =================================================================== GDS
+# KLayout merges the tile's and the cells' layouts into the routed DEF.
+# The memories have no layout in the kit and stay empty cells.
+gds-engine: $(ENGINE_FINAL).gds
+
+$(ENGINE_FINAL).gds: $(ENGINE_FINAL).odb $(TILE_FINAL).gds $(TILE_LEF) flow/engine/stream.py
+	klayout -zz -r flow/engine/stream.py \
+	    -rd def_file=$(ENGINE_FINAL).def \
+	    -rd gds_file=$@ \
+	    -rd platform=$(PLATFORM_DIR) \
+	    -rd top=ann_engine \
+	    -rd tile_lef=$(TILE_LEF) \
+	    -rd tile_gds=$(TILE_FINAL).gds \
+	    -rd macros="$(ENGINE_MACROS) $(TILE_MACROS)" \
+	    > $(basename $@)_stream.log 2>&1 || { tail -20 $(basename $@)_stream.log; exit 1; }
+	@grep -h "^stream:" $(basename $@)_stream.log

@@ -1,0 +1,151 @@
+# ==========================================================================
+# cts.tcl : top clock trees balanced to the tiles, and repair
+# ==========================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set block [ord::get_db_block]
+set out   $::env(STAGE_OUT)
+
+# ======================================================= memories aside
+# The tree builder would put the memories on one macro tree with the
+# tiles, balanced to the tiles' insertion delay and not to the registers
+# beside them. Their clock pins are taken off the net here and hung on the
+# register tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_cells} {
+        set pin [$inst findITerm clk]
+        lappend memory_pins $pin
+        $pin disconnect
+    }
+}
+puts "tree: [llength $memory_pins] memory clock pins taken off the tree"
+
+# ============================================================ clock tree
+# The platform prices clock wires at 51 ohm/um, while the tree is routed
+# on M5 (19 ohm/um). Without this the builder over-buffers the trunk.
+set_wire_rc -clock -layer M5
+
+# The tiles' clock pins carry their own insertion delay in the views, and
+# the builder balances the top's registers against the tile registers
+# behind it. The skew aim leaves most of the 120 ps allowed across both
+# levels to the memories and to routing.
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -max_skew 40.0 \
+    -max_slew 70.0
+
+# ================================================= memories on the tree
+# Net at the root of the tree that a clock net belongs to.
+proc clock_root {net} {
+    while {1} {
+        set source {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set source [[$pin getInst] findITerm A]
+            }
+        }
+        if {$source eq "" || $source eq "NULL" || [$source getNet] eq "NULL"} {
+            return [$net getName]
+        }
+        set net [$source getNet]
+    }
+}
+
+# Each memory joins the leaf net whose driver stands nearest its clock pin,
+# so it is clocked with the registers around it.
+set leaf_nets {}
+foreach net [$block getNets] {
+    set driver {}
+    set registers 0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match clkbuf* [[$pin getInst] getName]]} {
+            set driver $pin
+        } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {$driver ne "" && $registers > 0 && [clock_root $net] eq "clk"} {
+        lassign [$driver getAvgXY] found x y
+        lappend leaf_nets [list $net $x $y]
+    }
+}
+if {![llength $leaf_nets]} {
+    error "tree: no leaf nets of the register tree"
+}
+
+foreach pin $memory_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best {}
+    set best_distance {}
+    foreach leaf $leaf_nets {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+}
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now, so the constraints are read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+report_corners tree
+report_tile_arrivals tree
+report_memory_arrivals tree
+
+# ================================================================ repair
+# The top pads hold on its own side of the tile boundary, from the strip
+# registers to the tile pins and back, since the tile's budget leaves it
+# only -40 ps.
+set setup_margin 10.0
+set hold_margin  10.0
+
+# The spine has room to spare between its macros, so repair may trade
+# more area for slack than by default. The price is the router's own
+# setting and comes from a hook. Without it repair stopped at -37 ps at SS.
+source $::env(REPAIR_HOOK)
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corners repaired
+report_tile_arrivals repaired
+report_memory_arrivals repaired
+
+# =============================================================== reports
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 \
+        -fields {slew capacitance fanout} -digits 1 > ${out}_setup_${corner}.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 \
+        -fields {slew capacitance fanout} -digits 1 > ${out}_hold_${corner}.rpt
+    report_clock_skew -clock clk -scenes $corner -include_internal_latency -digits 1 > ${out}_skew_${corner}.rpt
+    report_clock_skew -hold -clock clk -scenes $corner -include_internal_latency -digits 1 >> ${out}_skew_${corner}.rpt
+    report_clock_latency -clock clk -scenes $corner -include_internal_latency -digits 1 > ${out}_latency_${corner}.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${out}_electrical.rpt
+
+set clock_buffers 0
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf* $name] || [string match clkload* $name]} {
+        incr clock_buffers
+    } elseif {[string match hold* $name]} {
+        incr hold_buffers
+    }
+}
+puts "cells: [llength [$block getInsts]] instances, $clock_buffers clock buffers, $hold_buffers hold buffers"
+
+save_stage

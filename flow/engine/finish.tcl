@@ -1,0 +1,101 @@
+# ==========================================================================
+# finish.tcl : top antennas, fill, final database and reports
+# ==========================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set out   $::env(STAGE_OUT)
+
+# ============================================================== antennas
+# The kit's LEF carries no antenna rules, nor does the tile's abstract, so
+# a clean check here proves little. It runs so that a rule added to the
+# LEF is not missed.
+set antennas [check_antennas -report_file ${out}_antenna.rpt]
+puts "antenna: $antennas nets over the rules"
+if {$antennas > 0} {
+    error "finish: $antennas antenna violations after routing"
+}
+
+# ================================================================== fill
+# Plain fillers only, because decap cells added after routing can break
+# spacing to the wires. Each threshold voltage has its own fillers, so
+# that the implant stays whole beside every cell.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# A row with free sites left would fail the kit's well checks. The rows
+# stop at the macros' halos, so their widths are summed at each height.
+set row_width {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict incr row_width [$box yMin] [$box getDX]
+}
+set cell_width {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict incr cell_width [$box yMin] [$box getDX]
+    }
+}
+set gaps 0
+dict for {y width} $row_width {
+    if {![dict exists $cell_width $y] || [dict get $cell_width $y] < $width} {
+        incr gaps
+    }
+}
+puts "fill: $gaps of [dict size $row_width] row lines with free sites"
+if {$gaps > 0} {
+    error "finish: $gaps row lines not filled"
+}
+
+# ============================================================ final files
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+detailed_route -check_only -output_drc ${out}_drc.rpt
+puts "final: [count_router_violations ${out}_drc.rpt] router violations"
+save_stage
+write_verilog ${out}.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef ${out}.spef
+read_spef ${out}.spef
+
+# ================================================================ reports
+report_corners final
+report_tile_arrivals final
+report_memory_arrivals final
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 > ${out}_setup_${corner}.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > ${out}_hold_${corner}.rpt
+    report_clock_latency -clock clk -scenes $corner -include_internal_latency -digits 1 > ${out}_latency_${corner}.rpt
+    report_clock_skew -clock clk -scenes $corner -include_internal_latency -digits 1 > ${out}_skew_${corner}.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${out}_electrical.rpt
+
+set counts {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {$name eq $tile_cell} {
+        dict incr counts tile
+    } elseif {[$master isBlock]} {
+        dict incr counts memory
+    } elseif {[string match FILLER* $name]} {
+        dict incr counts fill
+    } elseif {[string match TAPCELL* $name]} {
+        dict incr counts tap
+    } else {
+        dict incr counts logic
+    }
+}
+puts [format "cells: %d logic, %d taps, %d fillers, %d memories, %d tiles" \
+    [dict get $counts logic] [dict get $counts tap] [dict get $counts fill] \
+    [dict get $counts memory] [dict get $counts tile]]

@@ -1,0 +1,48 @@
+# ==========================================================================
+# route.tcl : top global and detailed routing
+# ==========================================================================
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] corners.tcl]
+set_propagated_clock [all_clocks]
+
+set out $::env(STAGE_OUT)
+
+# ========================================================= global route
+# M8 and M9 carry only the power mesh. The tiles are blocks whose LEF
+# obstructs M1 to M6 over their whole outline, so only M7 crosses them.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.30
+
+# The router stops with an error where overflow is left.
+global_route \
+    -guide_file ${out}.guide \
+    -congestion_report_file ${out}_congestion.rpt
+
+estimate_parasitics -global_routing
+report_corners global
+report_tile_arrivals global
+report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > ${out}_global_setup_SS.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > ${out}_global_hold_FF.rpt
+
+# Repair is left to the stage before. On the global routes the repair had
+# not ended after 15 minutes, and these routes read setup about 45 ps worse
+# at SS than extraction after detailed routing (-46 ps against -2 ps).
+# Detailed routing is therefore started down to -50 ps here.
+set setup_limit -50.0
+set setup_worst [expr {1e12 * [sta::worst_slack_scene [lindex [sta::scenes] 0] max]}]
+if {$setup_worst < $setup_limit} {
+    error [format "route: setup %.1f ps at SS on global routes, under %.1f ps" $setup_worst $setup_limit]
+}
+
+# ======================================================= detailed route
+detailed_route \
+    -output_drc ${out}_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+set violations [count_router_violations ${out}_drc.rpt]
+puts "route: $violations router violations"
+
+save_stage
