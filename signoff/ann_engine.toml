@@ -24,7 +24,7 @@ sdc  = ["constraints/ann_engine_shift.sdc"]
 [[macro]]
 name = "ann_tile"
 lef  = "build/ann_tile/views/ann_tile.lef"
-gds  = "build/ann_tile/final/ann_tile.gds"
+gds  = "build/ann_tile/eco/ann_tile.gds"
 lib  = { slow = "build/ann_tile/views/ann_tile_SS.lib", typical = "build/ann_tile/views/ann_tile_TT.lib", fast = "build/ann_tile/views/ann_tile_FF.lib" }
 
 # memories

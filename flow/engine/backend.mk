@@ -60,14 +60,14 @@ $(ENGINE_FINAL).odb: $(ENGINE)/final/inputs.sum
 # The memories have no layout in the kit and stay empty cells.
 gds-engine: $(ENGINE_FINAL).gds
 
-$(ENGINE_FINAL).gds: $(ENGINE_FINAL).odb $(TILE_FINAL).gds $(TILE_LEF) flow/engine/stream.py
+$(ENGINE_FINAL).gds: $(ENGINE_FINAL).odb $(TILE)/eco/ann_tile.gds $(TILE_LEF) flow/engine/stream.py
 	klayout -zz -r flow/engine/stream.py \
 	    -rd def_file=$(ENGINE_FINAL).def \
 	    -rd gds_file=$@ \
 	    -rd platform=$(PLATFORM_DIR) \
 	    -rd top=ann_engine \
 	    -rd tile_lef=$(TILE_LEF) \
-	    -rd tile_gds=$(TILE_FINAL).gds \
+	    -rd tile_gds=$(TILE)/eco/ann_tile.gds \
 	    -rd macros="$(ENGINE_MACROS) $(TILE_MACROS)" \
 	    > $(basename $@)_stream.log 2>&1 || { tail -20 $(basename $@)_stream.log; exit 1; }
 	@grep -h "^stream:" $(basename $@)_stream.log
