@@ -5,7 +5,7 @@
 # Times in ps and capacitances in fF, the units of the ASAP7 cells.
 # The mode file sets core_period, register_period, scan_value, hold_case,
 # functional, stream_max, register_max and, outside the functional mode,
-# reset_max and test_max.
+# test_max.
 
 # ================================================================= clocks
 create_clock -name clk -period $core_period [get_ports clk]
@@ -53,12 +53,12 @@ set_input_delay  {*}$core_outside -min 0.0         $stream_inputs
 set_output_delay {*}$core_outside -max $stream_max $stream_outputs
 set_output_delay {*}$core_outside -min 0.0         $stream_outputs
 
-if {$functional} {
-    # The core reset enters a two-flop synchronizer, so it is bounded like a
-    # crossing, to 740.7 ps from the port, and has no hold check.
-    set_max_delay 740.7 -ignore_clock_latency -from $reset_inputs
-    set_false_path -hold -from $reset_inputs
+# The core reset enters a two-flop synchronizer in every mode, so it is
+# bounded like a crossing, to 740.7 ps from the port, and has no hold check.
+set_max_delay 740.7 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
 
+if {$functional} {
     # The scan ports carry nothing while scan_en is 0 and are sampled only in
     # shift. Here they keep the bound that shift leaves inside the engine
     # (10 ns less 3 ns outside), and no hold check.
@@ -67,13 +67,24 @@ if {$functional} {
     set_max_delay 7000.0 -ignore_clock_latency -to $test_outputs
     set_false_path -hold -to $test_outputs
 } else {
-    # core reset and scan chains, from and to the test controller
-    set_input_delay  {*}$core_outside -max $reset_max $reset_inputs
-    set_input_delay  {*}$core_outside -min 0.0        $reset_inputs
-    set_input_delay  {*}$core_outside -max $test_max  $test_inputs
-    set_input_delay  {*}$core_outside -min 0.0        $test_inputs
-    set_output_delay {*}$core_outside -max $test_max  $test_outputs
-    set_output_delay {*}$core_outside -min 0.0        $test_outputs
+    # scan chains, from and to the test controller; chain 19 holds the
+    # reg_clk flops and is timed on reg_clk
+    set core_chains {}
+    for {set chain 0} {$chain < 19} {incr chain} {
+        lappend core_chains $chain
+    }
+    set core_test_inputs  [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+    set core_test_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
+    set_input_delay  {*}$core_outside -max $test_max  $core_test_inputs
+    set_input_delay  {*}$core_outside -min 0.0        $core_test_inputs
+    set_output_delay {*}$core_outside -max $test_max  $core_test_outputs
+    set_output_delay {*}$core_outside -min 0.0        $core_test_outputs
+
+    set register_chain_outside [at_mean_arrival reg_clk]
+    set_input_delay  {*}$register_chain_outside -max $test_max [get_ports {scan_in[19]}]
+    set_input_delay  {*}$register_chain_outside -min 0.0       [get_ports {scan_in[19]}]
+    set_output_delay {*}$register_chain_outside -max $test_max [get_ports {scan_out[19]}]
+    set_output_delay {*}$register_chain_outside -min 0.0       [get_ports {scan_out[19]}]
 }
 
 # =================================================== register clock ports

@@ -11,7 +11,6 @@ set functional      0
 # Every port faces the test controller in this mode.
 set stream_max      3000.0
 set register_max    3000.0
-set reset_max       3000.0
 set test_max        3000.0
 
 source [file join [file dirname [info script]] ann_engine_common.sdc]
