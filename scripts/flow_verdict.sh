@@ -17,8 +17,9 @@ if [ ! -s "$log" ]; then
     exit 1
 fi
 
+# rows of the project's own, such as ann_tile_flow_hold
 listed() {
-    grep -q "^$level:$1" "$pending" 2>/dev/null
+    grep -q "^${level}_flow_$1[[:space:]]" "$pending" 2>/dev/null
 }
 
 misses=0
@@ -29,7 +30,7 @@ if [ -z "$violations" ]; then
     echo "flow_verdict: no router violation count in $log"
     exit 1
 fi
-if [ "$violations" -gt 0 ] && ! listed "routing"; then
+if [ "$violations" -gt 0 ] && ! listed routing; then
     echo "MISS $level: $violations router violations"
     misses=$((misses + 1))
 fi
@@ -38,11 +39,11 @@ fi
 corners=0
 while read -r corner setup hold; do
     corners=$((corners + 1))
-    if awk -v value="$setup" 'BEGIN { exit !(value < 0) }' && ! listed "slack:setup"; then
+    if awk -v value="$setup" 'BEGIN { exit !(value < 0) }' && ! listed setup; then
         echo "MISS $level: setup $setup ps at $corner"
         misses=$((misses + 1))
     fi
-    if awk -v value="$hold" 'BEGIN { exit !(value < 0) }' && ! listed "slack:hold"; then
+    if awk -v value="$hold" 'BEGIN { exit !(value < 0) }' && ! listed hold; then
         echo "MISS $level: hold $hold ps at $corner"
         misses=$((misses + 1))
     fi
