@@ -182,7 +182,19 @@ failed shift mode on three paths that came from the constraints: chain 19,
 whose flops are on ``reg_clk``, was timed on ``clk`` (-3.33 ns), and the
 core reset kept a hold check into its synchronizer in shift (-26.7 ps). The
 SDC now times chain 19 on ``reg_clk`` and bounds the core reset as a
-crossing in every mode. The top has not had a whole sign-off run since.
+crossing in every mode.
+
+A second partial run (placement, grid, macros, slack, clocks, electrical,
+power) with the new SDC passed slack in every mode and corner, so the flow's
+-2.3 ps stays only under the project's own row ``ann_engine_flow_setup``. It
+confirmed that each tile counts with the 40.28 mW of its own run in the
+top's power. The clocks check failed::
+
+    fail slew/func/TT: 81.22 ps (at most 60),
+    u_front.u_bin_store.new_wdata[27]$_DFF_PP_/CLK; 790 of 19536 pins over
+
+The tree's leaves drive too many clock pins there, which stands in
+signoff/pending. The top has not had a whole sign-off run.
 
 Not run yet
 ===========
