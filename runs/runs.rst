@@ -29,6 +29,7 @@ R08    ann_engine  5cbc243   placement         -13.0   -27.8   n/a     n/a      
 R09    ann_tile    27f84c4   hold repair       +2.9    0       +2.7    0         0      7,459.1
 R10    ann_tile    27f84c4   sign-off          +2.9    0       +2.7    0         0      7,459.1
 R11    ann_engine  76e94df   detailed route    -2.3    -2.3    +3.6    0         0      84,766.2
+R12    ann_engine  c8b5717   global route      -79.9   -5,106  -4.6    0         n/a    84,766.2
 =====  ==========  ========  ================  ======  ======  ======  ========  =====  ========
 
 Slack before a built clock tree is with ideal clocks. The overflow column
@@ -195,6 +196,24 @@ top's power. The clocks check failed::
 
 The tree's leaves drive too many clock pins there, which stands in
 signoff/pending. The top has not had a whole sign-off run.
+
+R12 Top from a clean build
+--------------------------
+
+R11 was carried through its clock tree and routing stage by stage by hand.
+The same stages run by make from a clean clone at commit c8b5717, on the
+views of the repaired tile and with the corrected shift constraints, placed
+the top with +3.4 ps of setup, but global routing then read -79.9 ps at SS
+(TNS -5,106 ps), under the stage's gate of -50 ps, and the stage stopped
+before detailed routing::
+
+    global: SS setup worst -79.9 ps TNS -5106.4 ps, hold worst 7.2 ps
+    Error: route.tcl, 37 route: setup -79.9 ps at SS on global routes, under -50.0 ps
+
+The tile-to-strip clock spread on global routes was 74.3 ps at SS, against
+37.8 ps in R11. CI therefore carries the top through placement only, and
+``make engine`` stops at this gate from a clean build, until the top's
+repair on global routes converges.
 
 Not run yet
 ===========
