@@ -153,7 +153,7 @@ are decided.
        power.
      - IR-drop run of the sign-off command at the top, which confirms the
        load
-     - planned
+     - load confirmed (40.28 mW a tile), IR planned
    * - R13
      - An asynchronous reset assertion could change the stream handshakes
        inside the adjacent bridge's setup window.
