@@ -1,0 +1,18 @@
+# ==========================================================================
+# routed_repair_hook.tcl : laypnr's repair rounds on a routed database
+# ==========================================================================
+
+# The stage sets the margins and the extraction options. Three rounds and
+# the tool's extra rounds for near misses, each routed and extracted.
+# Rounds skip repair_design. On the top it buffered 1,900 nets against
+# the tool's own edge rule for nets into blocks, whose new routes went
+# round and cost 430 ps of setup, while the sign-off command's slew and
+# capacitance checks had passed on the same layout without them.
+repair_routed_timing \
+    -rounds 3 \
+    -more_rounds \
+    -skip_design \
+    -setup_margin $setup_margin \
+    -hold_margin $hold_margin \
+    -extract_args $extract_args \
+    -route_args {-droute_end_iter 64}
