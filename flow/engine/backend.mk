@@ -2,10 +2,11 @@
 # backend.mk : top clock tree, routing, final layout and GDS
 # ==========================================================================
 
-.PHONY: cts-engine route-engine final-engine gds-engine
+.PHONY: cts-engine route-engine eco-engine final-engine gds-engine
 
 ENGINE_CTS     := $(ENGINE)/cts/ann_engine
 ENGINE_ROUTED  := $(ENGINE)/route/ann_engine
+ENGINE_ECO     := $(ENGINE)/eco/ann_engine
 ENGINE_FINAL   := $(ENGINE)/final/ann_engine
 ENGINE_BACKEND := $(ENGINE_SETUP) flow/engine/corners.tcl
 
@@ -43,16 +44,31 @@ $(ENGINE_ROUTED).odb: $(ENGINE)/route/inputs.sum
 	$(call engine_stage,$(ENGINE_CORNER_VARS) STAGE_IN=$(ENGINE_CTS).odb,flow/engine/route.tcl)
 	@grep -h -E "^(global|clock|route):" $(basename $@).log
 
+# ====================================================== routed repair
+# The router's own repair rounds come from a hook among the tools.
+PNR_ROUTED_REPAIR_HOOK ?= tools/routed_repair_hook.tcl
+
+eco-engine: $(ENGINE_ECO).odb
+
+$(ENGINE)/eco/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
+$(ENGINE)/eco/inputs.sum: FORCE $(ENGINE_ROUTED).odb $(ENGINE_SDCS) $(ENGINE_TILE_VIEWS) $(ENGINE_BACKEND) \
+                          $(PNR_ROUTED_REPAIR_HOOK) flow/engine/eco.tcl
+	$(input_sum)
+
+$(ENGINE_ECO).odb: $(ENGINE)/eco/inputs.sum
+	$(call engine_stage,$(ENGINE_CORNER_VARS) ROUTED_REPAIR_HOOK=$(PNR_ROUTED_REPAIR_HOOK) STAGE_IN=$(ENGINE_ROUTED).odb,flow/engine/eco.tcl)
+	@grep -h -E "^(routed|repaired|clock|eco):" $(basename $@).log
+
 # ======================================================== final layout
 final-engine: $(ENGINE_FINAL).odb
 
 $(ENGINE)/final/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
-$(ENGINE)/final/inputs.sum: FORCE $(ENGINE_ROUTED).odb $(ENGINE_SDCS) $(ENGINE_TILE_VIEWS) $(ENGINE_BACKEND) \
+$(ENGINE)/final/inputs.sum: FORCE $(ENGINE_ECO).odb $(ENGINE_SDCS) $(ENGINE_TILE_VIEWS) $(ENGINE_BACKEND) \
                             flow/engine/finish.tcl
 	$(input_sum)
 
 $(ENGINE_FINAL).odb: $(ENGINE)/final/inputs.sum
-	$(call engine_stage,$(ENGINE_CORNER_VARS) STAGE_IN=$(ENGINE_ROUTED).odb,flow/engine/finish.tcl)
+	$(call engine_stage,$(ENGINE_CORNER_VARS) STAGE_IN=$(ENGINE_ECO).odb,flow/engine/finish.tcl)
 	@grep -h -E "^(final|antenna|fill|clock|cells):" $(basename $@).log
 
 # =================================================================== GDS

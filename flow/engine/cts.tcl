@@ -35,7 +35,7 @@ clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 40.0 \
-    -max_slew 70.0
+    -max_slew 60.0
 
 # ================================================= memories on the tree
 # Net at the root of the tree that a clock net belongs to.
@@ -54,8 +54,9 @@ proc clock_root {net} {
     }
 }
 
-# Each memory joins the leaf net whose driver stands nearest its clock pin,
-# so it is clocked with the registers around it.
+# Each memory gets a buffer of its own, fed from the net ahead of the leaf
+# whose driver stands nearest its clock pin. A memory's clock pin loads as
+# much as 50 register pins, and on a leaf net it broke the clock slew limit.
 set leaf_nets {}
 foreach net [$block getNets] {
     set driver {}
@@ -76,6 +77,8 @@ if {![llength $leaf_nets]} {
     error "tree: no leaf nets of the register tree"
 }
 
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach pin $memory_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best {}
@@ -88,8 +91,32 @@ foreach pin $memory_pins {
             set best_distance $distance
         }
     }
-    $pin connect $best
+    set feed {}
+    foreach leaf_pin [$best getITerms] {
+        if {[$leaf_pin isOutputSignal]} {
+            set feed [[[$leaf_pin getInst] findITerm A] getNet]
+        }
+    }
+    if {$feed eq "" || $feed eq "NULL"} {
+        error "tree: no net ahead of leaf [$best getName]"
+    }
+    set buffer [odb::dbInst_create $block $memory_buffer clkmem_$index]
+    set net [odb::dbNet_create $block clkmem_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set outline [[$pin getInst] getBBox]
+    if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+        set buffer_x [expr {[$outline xMin] - 3000}]
+    } else {
+        set buffer_x [expr {[$outline xMax] + 1000}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr index
 }
+puts "tree: $index memory clock buffers"
 
 # Port budgets count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again.

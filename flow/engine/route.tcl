@@ -12,8 +12,11 @@ set out $::env(STAGE_OUT)
 # M8 and M9 carry only the power mesh. The tiles are blocks whose LEF
 # obstructs M1 to M6 over their whole outline, so only M7 crosses them.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The upper layers keep a small reserve only. At 0.30 the spine's dense
+# middle went over the reserved capacity on 7,700 edges (all with free
+# tracks), and the nets led round it cost up to 200 ps at SS.
 set_global_routing_layer_adjustment M2-M3 0.45
-set_global_routing_layer_adjustment M4-M7 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # The router stops with an error where overflow is left.
 global_route \
@@ -26,11 +29,13 @@ report_tile_arrivals global
 report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > ${out}_global_setup_SS.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > ${out}_global_hold_FF.rpt
 
-# Repair is left to the stage before. On the global routes the repair had
-# not ended after 15 minutes, and these routes read setup about 45 ps worse
-# at SS than extraction after detailed routing (-46 ps against -2 ps).
-# Detailed routing is therefore started down to -50 ps here.
-set setup_limit -50.0
+# Repair is left to the stages before and after. On the global routes
+# the repair had not ended after 15 minutes, and these routes read setup
+# 45 to 95 ps worse at SS than extraction after detailed routing (-46
+# against -2 ps in one run, -113 against -17 ps in another). The repair
+# rounds on the routed database close the rest, so detailed routing
+# starts down to -150 ps here.
+set setup_limit -150.0
 set setup_worst [expr {1e12 * [sta::worst_slack_scene [lindex [sta::scenes] 0] max]}]
 if {$setup_worst < $setup_limit} {
     error [format "route: setup %.1f ps at SS on global routes, under %.1f ps" $setup_worst $setup_limit]

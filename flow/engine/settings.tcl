@@ -44,7 +44,7 @@ set rail_width        0.018
 set rail_pitch        0.54
 set m5_width          0.12
 set m5_spacing        0.072
-set m5_pitch          10.8
+set m5_pitch          5.4
 set m5_offset         0.3
 set mesh_width        1.6
 set mesh_spacing      3.8
