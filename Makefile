@@ -214,3 +214,4 @@ early-engine: $(ENGINE_PLACED).odb
 include scripts/own_checks.mk
 include tools/equiv.mk
 include scripts/flat.mk
+include scripts/signoff.mk

@@ -1,0 +1,34 @@
+# ==========================================================================
+# signoff.mk : both levels to GDS, the sign-off runs and own checks
+# ==========================================================================
+
+.PHONY: signoff signoff-tile signoff-engine signoff-own
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# Every step runs even after a miss, so that one run lists all of them.
+# The target fails if any step failed.
+signoff:
+	@status=0; \
+	for target in signoff-tile signoff-engine signoff-own; do \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# ================================================================ levels
+# The tile runs first, since the top's levels check reads its verdict.
+signoff-tile: tile
+	signoff run signoff/ann_tile.toml --out $(SIGNOFF_OUT)/ann_tile
+
+signoff-engine: engine
+	signoff run signoff/ann_engine.toml --out $(SIGNOFF_OUT)/ann_engine
+
+# ============================================================ own checks
+# The top's own checks read its final layout here, not its placement.
+signoff-own: tile engine
+	@status=0; \
+	for target in check-floorplan-tile check-floorplan-engine own-checks flat-timing equiv; do \
+	    $(MAKE) --no-print-directory $$target OWN_ENGINE_DEF=$(ENGINE_FINAL).def \
+	        || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
