@@ -30,6 +30,8 @@ R09    ann_tile    27f84c4   hold repair       +2.9    0       +2.7    0        
 R10    ann_tile    27f84c4   sign-off          +2.9    0       +2.7    0         0      7,459.1
 R11    ann_engine  76e94df   detailed route    -2.3    -2.3    +3.6    0         0      84,766.2
 R12    ann_engine  c8b5717   global route      -79.9   -5,106  -4.6    0         n/a    84,766.2
+R13    ann_engine  0568fe1   routed repair     +6.7    0       +9.6    0         0      84,766.2
+R14    both        0568fe1   flat timing       +3.0    0       +9.2    n/a       n/a    n/a
 =====  ==========  ========  ================  ======  ======  ======  ========  =====  ========
 
 Slack before a built clock tree is with ideal clocks. The overflow column
@@ -215,8 +217,78 @@ The tile-to-strip clock spread on global routes was 74.3 ps at SS, against
 ``make engine`` stops at this gate from a clean build, until the top's
 repair on global routes converges.
 
+R13 Top from a clean build, routed
+----------------------------------
+
+Three faults of R11 and R12 were mended in the top's scripts, and the top
+was built again from placement on (commit 0568fe1). The partial sign-off run
+of R11 had read a static IR drop of 2.66% on VDD and 2.43% on VSS against
+2.0%, at the spine's dense middle::
+
+    fail drop/VDD: 2.6633 % (at most 2), 16.8 mV at rebuffer38808 (111.051, 345.87)
+
+- Each memory's clock pin loads as much as 50 register pins. Hung on a
+  register leaf, it raised that leaf's slew over the limit. Each memory now
+  has a clock buffer of its own, fed from the net ahead of the nearest leaf.
+- The M5 straps, which lift the M1 and M2 rails, stand at 5.4 um in place
+  of 10.8 um. The router's own drop estimate of the placed top, at one
+  activity for all nets, fell from an average of 30 to 14 mV a watt.
+- The denser straps took the global-route edges over the upper layers'
+  reserve from 4,300 to 7,700, and the nets led round them cost up to
+  208 ps at SS. The reserve on M4 to M7 went from 0.30 to 0.15, which left
+  2,000 edges over it and -112.7 ps.
+
+Global routes read setup 95 ps worse at SS than extraction after detailed
+routing did (-112.7 against -17.4 ps), so the route stage's gate is at
+-150 ps, and a new stage repairs the routed database with the router's own
+rounds on extracted wires. One round closed the top::
+
+    Routed: setup slack -17.418, total -133.483, hold slack -8.027
+    Round 1 kept: setup slack 6.733, total 0.000, hold slack 9.569
+
+========================  ==========  ==========
+figure                    R11         R13
+========================  ==========  ==========
+setup at SS, flow         -2.3 ps     +6.7 ps
+hold at FF, flow          +3.6 ps     +9.6 ps
+tile-strip skew at SS     37.8 ps     36.5 ps
+memory clock spread, SS   n/a         25.5 ps
+hold buffers after tree   1,747       555
+router violations         0           0
+========================  ==========  ==========
+
+The route and repair stages were run on a copy of the database from the
+tree stage with the committed scripts, and their results stand in build/
+as make would write them. A clean build repeats them (the thread count is
+pinned, and the global route gave the same figures twice).
+
+R14 Flat timing and final budget
+--------------------------------
+
+``make flat-timing`` timed R13's top with the four tiles flat, each tile with
+the parasitics of its own hold-repaired layout (R09), one corner and mode a
+session. It closes in both modes at both corners.
+
+==============  ========  ========  =========  ===============
+corner, mode    setup     hold      clk skew   worst port margin
+==============  ========  ========  =========  ===============
+SS, func        +3.0 ps   +26.5 ps  32.9 ps    15.8 ps (max)
+SS, shift       +410.9    +26.5     32.9       1,801.8
+FF, func        +166.5    +9.2      33.3       46.2 (min)
+FF, shift       +578.4    +9.2      33.3       46.2
+==============  ========  ========  =========  ===============
+
+The skew counts every register clock pin of both levels. The tightest port
+group is ``result_valid`` (428.2 ps outside in u_tile0 against 444 ps). No
+group came nearer than +6.2 ps to the tile at FF (``fetch_leaf`` of u_tile1),
+against the first minimum budget of -40 ps. The budget was therefore set once
+from this run: the minimum of every functional group is -10 ps, which leaves
+16 ps for later top builds, and the maximum stays at 444 ps. The tile's
+constraints keep -40 ps, which the sign-off command accepts for a minimum
+budget of -10 ps, so the tile's layout stands. The final table is
+doc/budget_table.rst.
+
 Not run yet
 ===========
 
-The top's whole sign-off run, and the flat timing of the four instances with
-the budget table.
+The top's whole sign-off run.

@@ -28,18 +28,20 @@ model = ["model/sram/fakeram7_128x64.sv"]
 name  = "fakeram_256x64"
 model = ["model/sram/fakeram_256x64.sv"]
 
-# tile port budgets: 60% of the period outside, hold shared with the top
+# tile port budgets: 60% of the period outside. The minimum is the final
+# budget from the flat run of the four instances, where every group showed
+# at least +6.2 ps outside at FF; the tile's constraints keep -40 ps.
 [[timing.port]]
 name      = ["job_*", "query_*", "fetch_*", "leaf_*", "result_*"]
 modes     = ["func"]
-input_ns  = [-0.040, 0.444]
-output_ns = [-0.040, 0.444]
+input_ns  = [-0.010, 0.444]
+output_ns = [-0.010, 0.444]
 
 [[timing.port]]
 name      = ["rst_n", "scan_*", "test_mode"]
 modes     = ["func"]
-input_ns  = [-0.040, 0.444]
-output_ns = [-0.040, 0.444]
+input_ns  = [-0.010, 0.444]
+output_ns = [-0.010, 0.444]
 
 # scan shift at 100 MHz, 60% of the period outside
 [[timing.port]]
