@@ -26,6 +26,15 @@ module ann_engine_tb;
     localparam int REG_TIMEOUT   = 400;
     localparam int IDLE_TIMEOUT  = 60000;
 
+    // Leaf k is in map bank k / 8.
+    localparam int MAP_BANKS   = 8;
+    localparam int BANK_LEAVES = LEAVES / MAP_BANKS;
+
+    // A batch on the eight leaves of one bank gives each tile two jobs of one
+    // pass. Binning, two leaf loads and two passes of 160 cycles a tile, and
+    // the drain, take under 1,000 cycles, and twice that is allowed.
+    localparam int BANK_BATCH_CYCLES = 2000;
+
     localparam int OUT_READY  = 0;
     localparam int OUT_RANDOM = 1;
     localparam int OUT_HOLD   = 2;
@@ -1114,6 +1123,7 @@ module ann_engine_tb;
         int hot [2];
         int first;
         longint base;
+        longint batch_start;
         longint span;
         logic [31:0] status;
         start_run();
@@ -1152,6 +1162,32 @@ module ann_engine_tb;
         reg_expect(REG_JOBS, 32'd16, "JOBS for two hot batches");
         reg_expect(REG_ROUNDS, 32'd0, "ROUNDS for two hot batches");
         check_idle_status("hot leaf");
+
+        // Every leaf of one map bank in a batch, each a job of one pass. A
+        // tile then asks for its second leaf while the others still fetch
+        // their first, so it joins the bank queue behind them.
+        for (int bank = 0; bank < MAP_BANKS; bank++) begin
+            leaf_plan.delete();
+            for (int leaf = bank * BANK_LEAVES; leaf < (bank + 1) * BANK_LEAVES; leaf++) begin
+                for (int i = random_range(slots / 3, slots); i > 0; i--) begin
+                    leaf_plan.push_back(leaf);
+                end
+            end
+            shuffle_plan();
+            batch_buffer.delete();
+            foreach (leaf_plan[i]) begin
+                batch_buffer.push_back(slab_query(leaf_plan[i]));
+            end
+            push_batch(0, 0);
+            batch_start = cycle;
+            wait_idle(BANK_BATCH_CYCLES, $sformatf("all leaves of map bank %0d", bank));
+            if (verbose) begin
+                $display("map bank %0d: %0d queries in %0d cycles", bank, leaf_plan.size(), cycle - batch_start);
+            end
+        end
+        check_counters("one bank at a time");
+        reg_expect(REG_ROUNDS, 32'd0, "ROUNDS for batches on one bank");
+        check_idle_status("one bank at a time");
     endtask
 
     task automatic run_map_behind_batch();
