@@ -45,7 +45,7 @@ are decided.
        and the link strip register, giving the edges of section Leaf fetch.
      - leaf-fetch testbench (tb/leaf_fetch_tb.sv) and the RTL assertion of
        the first-point latency, placed and flat timing of each hop at SS
-     - bench passed, flat timing planned
+     - bench passed, flat timing passed (run R14)
    * - R2
      - Back-to-back batches of 2,048 queries with full bins left the tiles idle
        while the next batch was binned, because chunks were freed only after a
@@ -134,7 +134,8 @@ are decided.
        The tile is rebudgeted once from the flat run.
      - flat timing of all four instances at SS and FF with extracted
        parasitics, budget table for each port group and instance
-     - planned
+     - passed: +9.2 ps hold at FF flat, every group at least +6.2 ps
+       outside, final minimum budget -10 ps (run R14, doc/budget_table.rst)
    * - R11
      - One parity bit cannot tell batch n from batch n + 2. With 256 queries of
        batch n in one leaf and one query in each of batches n + 1 and n + 2,

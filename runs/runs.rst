@@ -288,6 +288,47 @@ constraints keep -40 ps, which the sign-off command accepts for a minimum
 budget of -10 ps, so the tile's layout stands. The final table is
 doc/budget_table.rst.
 
+R15 Surviving mutants
+---------------------
+
+The sign-off command's mutant check passed at both levels, with the
+survivors of the following table. Engine survivor 16 is now caught by a
+phase of the engine run hot_leaf that sends one batch to each map bank, so
+that a tile asks for its second leaf behind the others' first. With the
+mutant the bank stalls::
+
+    cycle 24438: all leaves of map bank 3: 1 batches still outstanding after 2000 cycles
+
+No stimulus was found for the other five. Each is listed with the reason,
+and none was removed by a change to the design. The proofs named in the
+table were run on copies of the RTL outside the repository (SymbiYosys
+k-induction and ABC's PDR), and are not part of the project's checks.
+
+======  ====================================  ==========================================
+run     mutant                                reason it survives
+======  ====================================  ==========================================
+tile    job intake, ``queue_room[1]`` stuck   The queue room is exactly 256 whenever a
+        at 0 in the admission compare         job is held, so bit 1 is always 0 there
+                                              (k-induction, job counts 1 to 256).
+tile    job intake, ``held & ~take`` stuck    Never true for job counts of 1 to 256,
+        at 0                                  the specification's range (same proof).
+tile    slot 15 ``query_active`` stuck at 1   The first query of every pass is shifted
+                                              into slot 15, so it is always loaded when
+                                              the pass's first point reaches it (PDR on
+                                              the pass control with a hand model of the
+                                              slot chain; the whole tile timed out).
+tile    leaf buffer 0 ``en`` stuck at 1       Adds reads in idle cycles only. Every point
+                                              a slot uses comes from a read two cycles
+                                              earlier, so no output can differ. Argued,
+                                              not proved.
+engine  tile 1 result drain, ``drain_done``   The tile bench catches it (runs random,
+        high on every shift                   queue, backpressure). In the engine the
+                                              merge drains a tile within 35 of the 88
+                                              cycles that would expose it (smallest
+                                              margin 53 cycles, run merge_single), so
+                                              the engine's ports cannot reach it.
+======  ====================================  ==========================================
+
 Not run yet
 ===========
 
