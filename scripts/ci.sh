@@ -47,8 +47,8 @@ signoff_step() {
 # sources
 step tool_versions make tool-versions
 step lint make lint
-step tile_function signoff_step tile_function signoff/ann_tile.toml --only lock,design,bench,mutants
-step engine_function signoff_step engine_function signoff/ann_engine.toml --only lock,design,bench,mutants
+step tile_function signoff_step tile_function signoff/ann_tile.toml --only lock,design,bench,coverage,mutants
+step engine_function signoff_step engine_function signoff/ann_engine.toml --only lock,design,bench,coverage,mutants
 step leaf_fetch_bench make bench-leaf-fetch
 step reset_xcheck make reset-xcheck
 
@@ -60,19 +60,20 @@ step floorplan_check_fails make check-floorplan-bad
 step tile_early make early-tile
 
 # engine layout
-# The top is carried through placement. From a clean build its routing
-# stage still stops at the global-route timing gate (runs R12).
-step engine_flow make place-engine
+step engine_flow make engine
+step engine_verdict scripts/flow_verdict.sh ann_engine build/ann_engine/final/ann_engine.log final
 step engine_floorplan make check-floorplan-engine
 step engine_early make early-engine
 
 # equivalence of each level's last netlist
-step equiv make equiv EQUIV_ENGINE_DEF=build/ann_engine/place/ann_engine.def
-step equiv_fails make equiv-bad EQUIV_ENGINE_DEF=build/ann_engine/place/ann_engine.def
+step equiv make equiv
+step equiv_fails make equiv-bad
 
 # own checks of the layouts
 step own_checks make scan-shift-tile scan-shift-engine slvt-share
 step own_checks_fail make own-checks-bad
+step flat_timing make -j2 flat-timing
+step flat_timing_fails make flat-timing-bad
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

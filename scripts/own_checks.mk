@@ -11,11 +11,11 @@ KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
 # SoC leakage budget, in percent of the logic cells at each level
 SLVT_LIMIT   := 25
 
-# The tile is checked on its layout after the hold repair and the top on
-# its latest stage.
+# Each level is checked on its final layout, the tile after its hold
+# repair.
 OWN_TILE_NETLIST := $(TILE)/eco/ann_tile.v
 OWN_TILE_DEF     := $(TILE)/eco/ann_tile.def
-OWN_ENGINE_DEF   := $(ENGINE_PLACED).def
+OWN_ENGINE_DEF   := $(ENGINE_FINAL).def
 
 TILE_MODELS   := $(foreach macro,$(TILE_MACROS),model/sram/$(macro).sv)
 ENGINE_MODELS := $(sort $(wildcard model/sram/*.sv))
@@ -30,7 +30,7 @@ scan-shift-tile: $(TILE)/eco/ann_tile.odb
 
 # The top's netlist is written from its DEF, and each tile is simulated
 # with the tile's own final netlist, so chains 0 to 15 run through it.
-scan-shift-engine: $(ENGINE_PLACED).odb $(TILE)/eco/ann_tile.odb
+scan-shift-engine: $(ENGINE_FINAL).odb $(TILE)/eco/ann_tile.odb
 	@mkdir -p $(OWN)/scan_engine
 	SCAN_DEF=$(OWN_ENGINE_DEF) SCAN_NETLIST=$(OWN)/scan_engine/ann_engine.v \
 	SCAN_LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(ENGINE_MACROS),$(LEF_DIR)/$(macro).lef) $(TILE_LEF)" \
@@ -70,7 +70,7 @@ reset-xcheck-bad:
 	@echo "reset_xcheck failed on the unreset ready, as it must"
 
 # ============================================================ SLVT share
-slvt-share: $(TILE)/eco/ann_tile.odb $(ENGINE_PLACED).odb
+slvt-share: $(TILE)/eco/ann_tile.odb $(ENGINE_FINAL).odb
 	@mkdir -p $(OWN)
 	tclsh scripts/slvt_share.tcl $(OWN_TILE_DEF) $(SLVT_LIMIT) > $(OWN)/slvt_ann_tile.rpt || { cat $(OWN)/slvt_ann_tile.rpt; exit 1; }
 	tclsh scripts/slvt_share.tcl $(OWN_ENGINE_DEF) $(SLVT_LIMIT) > $(OWN)/slvt_ann_engine.rpt || { cat $(OWN)/slvt_ann_engine.rpt; exit 1; }

@@ -24,11 +24,10 @@ signoff-engine: engine
 	signoff run signoff/ann_engine.toml --out $(SIGNOFF_OUT)/ann_engine
 
 # ============================================================ own checks
-# The top's own checks read its final layout here, not its placement.
 signoff-own: tile engine
 	@status=0; \
 	for target in check-floorplan-tile check-floorplan-engine own-checks flat-timing equiv; do \
-	    $(MAKE) --no-print-directory $$target OWN_ENGINE_DEF=$(ENGINE_FINAL).def \
+	    $(MAKE) --no-print-directory $$target \
 	        || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
