@@ -467,11 +467,20 @@ Outline
 -------
 
 The engine is a near-square rectangle of about 375 x 430 um by the first
-estimate (section Spine and engine outline). The first layout, sized from
-the synthesized cells, is 349.164 x 424.440 um with a tile of
-72.036 x 184.680 um (runs R05 and R08). Each channel between a tile and the
-spine is 5.05 um, and the channel between the two tiles of a column is
-9.6 um. The outline is not frozen yet. Two columns of two tiles flank a north-south spine, with the
+estimate (section Spine and engine outline). The outlines are frozen with
+the RTL at the sizes of the following table, which the layout runs sized
+from the synthesized cells (runs R05 and R08). Each channel between a tile
+and the spine is 5.05 um, and the channel between the two tiles of a column
+is 9.6 um.
+
+======  ======================  ==============
+level   outline (um)            die area (um2)
+======  ======================  ==============
+engine  349.164 x 424.440       148,199.2
+tile    72.036 x 184.680        13,303.6
+======  ======================  ==============
+
+Two columns of two tiles flank a north-south spine, with the
 tiles' pin edges facing the spine. The tiles are placed as in the following
 table, which is also their crossbar order.
 
@@ -487,7 +496,7 @@ tile  position    orientation
 The east tiles are mirrored, so one abstract serves all four. Channels between
 tiles, and between a tile and the spine, are at most 10 um wide. Both streams
 and the register port are on the south edge in the NoC bridge's pin order,
-which will be frozen with the outline. Scan and test ports are on the north
+which is frozen with the outline. Scan and test ports are on the north
 edge.
 
 The south edge carries its pins on M5 at a pitch of 0.144 um, west to east,

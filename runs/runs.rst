@@ -288,6 +288,16 @@ constraints keep -40 ps, which the sign-off command accepts for a minimum
 budget of -10 ps, so the tile's layout stands. The final table is
 doc/budget_table.rst.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit bab3245, the last change to rtl/ and
+model/sram/, after the runs R13 to R15 called for no change to it. The
+outlines (engine 349.164 x 424.440 um, tile 72.036 x 184.680 um) and the
+south edge's NoC pin order of doc/spec.rst are frozen with it. Coverage is a
+CI step from here on. A later change to the RTL needs a reason from a
+report, a review or a failing test.
+
 R15 Surviving mutants
 ---------------------
 
