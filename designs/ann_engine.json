@@ -2,6 +2,7 @@
   "top": "ann_engine",
   "files": [
     "rtl/common/ann_pkg.sv",
+    "rtl/common/check_arm.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_bin_bank.sv",
     "rtl/common/sram_leaf_buffer.sv",

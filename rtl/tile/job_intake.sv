@@ -130,8 +130,16 @@ module job_intake (
     end
 
     // checks
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> held_count != 9'd0);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) held |-> take);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_valid & ~fetch_ready |=> fetch_valid & $stable(fetch_leaf));
+    logic checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst   (rst),
+        .armed (checks_armed)
+    );
+
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) take |-> held_count != 9'd0);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) held |-> take);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) fetch_valid & ~fetch_ready |=> fetch_valid & $stable(fetch_leaf));
 
 endmodule

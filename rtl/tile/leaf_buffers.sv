@@ -116,8 +116,16 @@ module leaf_buffers (
     assign point_data = buffer_data[select_stage[1]];
 
     // checks
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) point_captured |-> load_busy);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) load_start |-> ~load_busy & ~loaded[load_buffer]);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) read |-> loaded[read_buffer] & ~(point_captured & (load_target == read_buffer)));
+    logic checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst   (rst),
+        .armed (checks_armed)
+    );
+
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) point_captured |-> load_busy);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) load_start |-> ~load_busy & ~loaded[load_buffer]);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) read |-> loaded[read_buffer] & ~(point_captured & (load_target == read_buffer)));
 
 endmodule

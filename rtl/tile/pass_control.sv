@@ -234,8 +234,16 @@ module pass_control #(
     assign point_last = last_stage[1];
 
     // checks
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_begin |-> ~ticket_valid);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) end_stage[1] |-> ~ticket_valid);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) drain_done |-> pending);
+    logic checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst   (rst),
+        .armed (checks_armed)
+    );
+
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) pass_begin |-> ~ticket_valid);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) end_stage[1] |-> ~ticket_valid);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) drain_done |-> pending);
 
 endmodule

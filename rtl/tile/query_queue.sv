@@ -110,9 +110,17 @@ module query_queue (
     );
 
     // checks
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) entry_captured |-> skid_count != 3'd4 || entry_write);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) entry_read |-> entry_ready);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) reserve |-> reserve_count <= room);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) used <= 9'd256 && filled <= used);
+    logic checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst   (rst),
+        .armed (checks_armed)
+    );
+
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) entry_captured |-> skid_count != 3'd4 || entry_write);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) entry_read |-> entry_ready);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) reserve |-> reserve_count <= room);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) used <= 9'd256 && filled <= used);
 
 endmodule

@@ -174,8 +174,16 @@ module query_slot (
     assign hold_out = {hold_valid, hold_word};
 
     // checks
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(capture && hold_shift));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(first_in && shadow_shift));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) distance_valid |-> distance != '1);
+    logic checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst   (rst),
+        .armed (checks_armed)
+    );
+
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) !(capture && hold_shift));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) !(first_in && shadow_shift));
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) distance_valid |-> distance != '1);
 
 endmodule

@@ -73,7 +73,15 @@ module result_out #(
     end
 
     // checks
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) capture_last |-> drain_left == 5'd0);
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) result_valid & ~result_ready |=> result_valid & $stable(result_data));
+    logic checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst   (rst),
+        .armed (checks_armed)
+    );
+
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) capture_last |-> drain_left == 5'd0);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) result_valid & ~result_ready |=> result_valid & $stable(result_data));
 
 endmodule

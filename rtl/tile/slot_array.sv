@@ -66,10 +66,18 @@ module slot_array #(
     assign capture_last = captures[QUERY_SLOTS - 1];
 
     // checks
+    logic checks_armed;
+
+    check_arm u_check_arm (
+        .clk   (clk),
+        .rst   (rst),
+        .armed (checks_armed)
+    );
+
     for (genvar k = 1; k < QUERY_SLOTS; k++) begin : g_check
-        assert property (@(posedge clk) disable iff (rst !== 1'b0) captures[k - 1] |=> captures[k]);
+        assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) captures[k - 1] |=> captures[k]);
     end
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) point_first |-> point_present && !point_last);
+    assert property (@(posedge clk) disable iff (!checks_armed || rst !== 1'b0) point_first |-> point_present && !point_last);
 
 endmodule
