@@ -291,8 +291,18 @@ doc/budget_table.rst.
 RTL freeze
 ----------
 
-The RTL is frozen at commit bab3245, the last change to rtl/ and
-model/sram/, after the runs R13 to R15 called for no change to it. The
+The RTL is frozen at commit d558731. The runs R13 to R15 called for no
+change to it, and the top's whole sign-off run (R16) called for one: the
+gate-level runs of the top simulate the tiles as RTL from random starts, and
+every random start stopped at time 0 on a tile assertion, with the
+synchronized reset read low before any reset had reached the tile::
+
+    %Error: pass_control.sv:239: Assertion failed in ann_engine_tb.dut.u_u_tile0.u_pass: 'assert' failed.
+
+Each tile assertion now waits until the reset has been high for 16 edges in
+a row, which a random start cannot fake and the shortest legal reset
+exceeds. Only assertions read that count, and the tile's synthesized
+netlist is unchanged (same SHA-256). The
 outlines (engine 349.164 x 424.440 um, tile 72.036 x 184.680 um) and the
 south edge's NoC pin order of doc/spec.rst are frozen with it. Coverage is a
 CI step from here on. A later change to the RTL needs a reason from a

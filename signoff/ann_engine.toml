@@ -55,6 +55,29 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "both resets come from outside and pass a two-flop synchronizer"
 
+# register port between clk and reg_clk: a toggle each way and each
+# side's in-reset flag, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_back.u_reg_port.u_core.done_toggle", "u_back.u_reg_port.u_host.request_toggle",
+          "u_back.u_reg_port.u_core.core_in_reset", "u_back.u_reg_port.u_host.host_in_reset"]
+reason = "handshake toggles and in-reset flags of the register port, each into a two-flop synchronizer on the other clock"
+
+# access and read data held while the toggle that qualifies them crosses
+[[crossing]]
+scheme = "qualified"
+from   = ["u_back.u_reg_port.u_host.hold_addr", "u_back.u_reg_port.u_host.hold_wdata",
+          "u_back.u_reg_port.u_host.hold_write", "u_back.u_reg_port.u_core.read_held"]
+reason = "held from before the toggle leaves until the other side has captured them, on the change of the synchronized toggle"
+
+# scan data into the tiles' chains, read only in scan shift
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+modes  = ["func"]
+reason = "scan_en is held at 0 in func, so every scan mux in the tiles takes its functional input and scan_in is never read"
+
 # scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
