@@ -2,14 +2,16 @@
 # routed_repair_hook.tcl : laypnr's repair rounds on a routed database
 # ==========================================================================
 
-# The stage sets the margins and the extraction options. Three rounds and
-# the tool's extra rounds for near misses, each routed and extracted.
+# The stage sets the margins and the extraction options. Six rounds and
+# the tool's extra rounds for near misses, each routed and extracted. On
+# one build three rounds took setup at SS from -34.8 to -2.1 ps, and each
+# round still gained.
 # Rounds skip repair_design. On the top it buffered 1,900 nets against
 # the tool's own edge rule for nets into blocks, whose new routes went
 # round and cost 430 ps of setup, while the sign-off command's slew and
 # capacitance checks had passed on the same layout without them.
 repair_routed_timing \
-    -rounds 3 \
+    -rounds 6 \
     -more_rounds \
     -skip_design \
     -setup_margin $setup_margin \
