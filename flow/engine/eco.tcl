@@ -21,8 +21,9 @@ foreach corner $corners {
 # ================================================================ repair
 # Each round repairs on extracted wires, routes the changed nets again
 # and extracts once more. A round that loses slack is taken back. The
-# margins cover the fill that the next stage adds.
-set setup_margin 5.0
+# margins cover the fill that the next stage adds and the sign-off
+# command's own extraction, which read 9 ps less on an input port path.
+set setup_margin 10.0
 set hold_margin  5.0
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 source $::env(ROUTED_REPAIR_HOOK)

@@ -24,8 +24,12 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Vias above M5 get a wider cut pitch than the grid builder's own, which
-# breaks the kit's via spacing from V6 up.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch
+# breaks the kit's via spacing from V6 up. The stack from M5 to M8 leaves
+# pads on M6 and M7 across their direction, which the kit allows up to
+# 640 nm, so each stack has at most five rows of cuts. With one row per
+# cut across the M8 strap, the V6 and V7 arrays were 13 and 14 rows long,
+# and the last V7 cut lacked its enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $upper_cut_pitch -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # ============================================================ macro grids
@@ -36,9 +40,10 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_cells 
 add_pdn_connect -grid memories -layers {M4 M5}
 
 # The tile's supply pins are M6 straps, reached from the M9 mesh by stacked
-# vias. V6 needs the wider pitch across the strap.
+# vias. V6 needs the wider pitch across the strap, and one column of cuts
+# keeps the M7 pad within its 640 nm across M7's direction.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_cell
-add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch $tile_cut_pitch
+add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch $tile_cut_pitch -max_columns 1
 
 pdngen
 

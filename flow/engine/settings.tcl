@@ -51,6 +51,7 @@ set mesh_spacing      3.8
 set mesh_pitch        10.8
 set mesh_offset       2.0
 set upper_cut_pitch   {0.12 0.12}
+set stack_rows        5
 set tile_cut_pitch    {0.34 0.12}
 
 # =============================================================== placement
