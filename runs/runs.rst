@@ -32,6 +32,8 @@ R11    ann_engine  76e94df   detailed route    -2.3    -2.3    +3.6    0        
 R12    ann_engine  c8b5717   global route      -79.9   -5,106  -4.6    0         n/a    84,766.2
 R13    ann_engine  0568fe1   routed repair     +6.7    0       +9.6    0         0      84,766.2
 R14    both        0568fe1   flat timing       +3.0    0       +9.2    n/a       n/a    n/a
+R16    ann_engine  05b7718   sign-off          -2.7    -12.8   n/a     0         fail   84,766.2
+R17    ann_tile    d558731   sign-off          +2.9    0       +2.7    0         0      7,459.1
 =====  ==========  ========  ================  ======  ======  ======  ========  =====  ========
 
 Slack before a built clock tree is with ideal clocks. The overflow column
@@ -349,7 +351,61 @@ engine  tile 1 result drain, ``drain_done``   The tile bench catches it (runs ra
                                               the engine's ports cannot reach it.
 ======  ====================================  ==========================================
 
+R16 First whole sign-off run of the top
+---------------------------------------
+
+The sign-off command ran whole on R13's top (configuration of commit
+05b7718). It was stopped after 115 minutes, once every check but clocks,
+routing and levels had reported, because four of them had failed and the
+fixes called for a new layout. The failures were the following::
+
+    FAIL  gatesim      0 of 20 items passed
+          synth/test=reg_port,seed=6: %Error: pass_control.sv:239: Assertion failed in ann_engine_tb.dut.u_u_tile0.u_pass
+    FAIL  crossings    2 of 3 items passed
+          unlisted/func: 95 crossings with no [[crossing]] entry
+    FAIL  drc          3 of 6 items passed
+          rule/M6.W.2: 1019 of 'Max. vertical width of M6 : 640nm'
+          rule/M7.W.2: 61 of 'Max. horizontal width of M7 : 640nm'
+          rule/V7.M7.EN.1: 148 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+    FAIL  slack        35 of 36 items passed
+          setup/func/SS: -0.002689 ns, s_axis_tvalid to u_front.u_stream_in.spare_data[24]$_DFFE_PP_/D; 7 of 43018 endpoints miss
+
+- The gate-level runs simulate the tiles as RTL from random starts, and a
+  tile assertion fired at time 0 in every one of them. The RTL change is
+  described in section RTL freeze.
+- The register port's toggles, in-reset flags and held data, and the scan
+  inputs in func mode, had no [[crossing]] entry. With the entries of
+  signoff/ann_engine.toml a crossings run passes 6 of 6 items.
+- The grid's stacks from M5 to M8 and from the tiles' M6 pins to M9 left
+  pads on M6 and M7 of up to 1.6 um across those layers' direction, and
+  V6 and V7 arrays of 13 and 14 rows, whose last V7 cut had no enclosure.
+  The stacks now have at most five rows (core) and one column (tiles).
+  The deck ran on 301 of the die's 1,505 windows.
+- The flow had read +6.7 ps at SS, and the command's extraction read 9.4 ps
+  less on the input paths from ``s_axis_tvalid``. The repair on the routed
+  database now aims at 10 ps.
+
+Everything else that reported passed: lock, design, size, bench, structure,
+coverage, equivalence (synthesized and final netlists), mutants (one
+engine survivor, R15), RTL equivalence, LVS, placement, grid, power
+(each tile with the 40.28 mW of its own run), static IR drop (0.85% on VDD,
+1.13% on VSS, against 2.0%), electrical, parasitics, macros, corners, sdc,
+constrained and exceptions.
+
+R17 Tile sign-off with the final budget
+---------------------------------------
+
+The tile ran whole again with the final minimum budget of -10 ps (R14) and
+the RTL of the freeze, whose tile netlist is the same as R10's. Every figure
+equals R10's, and the run wrote them to runs/signoff.csv unchanged::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS ann_tile: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
 Not run yet
 ===========
 
-The top's whole sign-off run.
+The top's second whole sign-off run (R18).
