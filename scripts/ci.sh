@@ -72,8 +72,15 @@ step equiv_fails make equiv-bad
 # own checks of the layouts
 step own_checks make scan-shift-tile scan-shift-engine slvt-share
 step own_checks_fail make own-checks-bad
-step flat_timing make -j2 flat-timing
+# Flat timing misses count as they do for the flow: listed ones pass.
+flat_timing() {
+    make -j2 flat-timing > build/ci/flat_run.log 2>&1
+    grep -h "^flat:" build/ci/flat_run.log
+    scripts/flat_verdict.sh build/ci/flat_run.log
+}
+step flat_timing flat_timing
 step flat_timing_fails make flat-timing-bad
+step flat_verdict_fails tests/cases/flat_verdict_bad.sh build/ci/flat_run.log build/ci/flat_verdict_bad
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
