@@ -154,7 +154,8 @@ are decided.
        power.
      - IR-drop run of the sign-off command at the top, which confirms the
        load
-     - load confirmed (40.28 mW a tile), IR planned
+     - passed: 0.85% on VDD and 1.13% on VSS against 2.0%, each tile with
+       40.28 mW (run R16)
    * - R13
      - An asynchronous reset assertion could change the stream handshakes
        inside the adjacent bridge's setup window.
@@ -216,7 +217,8 @@ are decided.
        room. The flat run of all four instances sets the final budget.
      - sign-off slack and electrical groups of the tile, flat timing of the
        four instances at FF
-     - fixed in the tile, flat run planned
+     - fixed: flat hold +9.2 ps at FF, final minimum budget -10 ps, tile
+       sign-off passes with it (runs R14, R17)
    * - R19
      - Binning falls to two thirds of an entry a cycle when every write of a
        sequence falls on one bin bank, because a merged word needs three
