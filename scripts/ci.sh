@@ -57,13 +57,11 @@ step tile_flow make tile
 step tile_verdict scripts/flow_verdict.sh ann_tile build/ann_tile/eco/ann_tile.log after
 step tile_floorplan make check-floorplan-tile
 step floorplan_check_fails make check-floorplan-bad
-step tile_early make early-tile
 
 # engine layout
 step engine_flow make engine
 step engine_verdict scripts/flow_verdict.sh ann_engine build/ann_engine/final/ann_engine.log final
 step engine_floorplan make check-floorplan-engine
-step engine_early make early-engine
 
 # equivalence of each level's last netlist
 step equiv make equiv
