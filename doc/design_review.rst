@@ -154,8 +154,8 @@ are decided.
        power.
      - IR-drop run of the sign-off command at the top, which confirms the
        load
-     - passed: 0.85% on VDD and 1.13% on VSS against 2.0%, each tile with
-       40.28 mW (run R16)
+     - passed: 1.01% on VDD and 1.08% on VSS against 2.0%, each tile with
+       40.28 mW (run R18)
    * - R13
      - An asynchronous reset assertion could change the stream handshakes
        inside the adjacent bridge's setup window.

@@ -34,6 +34,7 @@ R13    ann_engine  0568fe1   routed repair     +6.7    0       +9.6    0        
 R14    both        0568fe1   flat timing       +3.0    0       +9.2    n/a       n/a    n/a
 R16    ann_engine  05b7718   sign-off          -2.7    -12.8   n/a     0         fail   84,766.2
 R17    ann_tile    d558731   sign-off          +2.9    0       +2.7    0         0      7,459.1
+R18    ann_engine  6986a3d   sign-off          -12.1   -20.6   +8.8    0         0      84,766.2
 =====  ==========  ========  ================  ======  ======  ======  ========  =====  ========
 
 Slack before a built clock tree is with ideal clocks. The overflow column
@@ -405,7 +406,49 @@ equals R10's, and the run wrote them to runs/signoff.csv unchanged::
     SIGNOFF PASS ann_tile: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 
-Not run yet
-===========
+R18 Second whole sign-off run of the top
+----------------------------------------
 
-The top's second whole sign-off run (R18).
+The top was built again with the grid's shorter via stacks and the routed
+repair's six rounds (commits f613c55 and 263e23f). The repair took setup at
+SS from -34.8 to -2.1 ps in three rounds and took the fourth back for too
+little gain. A fresh clone repeated the build in CI at commit 6986a3d, and
+its 22 steps passed. The sign-off command then ran whole on it in 113
+minutes and wrote its figures to runs/signoff.csv::
+
+    PASS  gatesim      20 of 20 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  slack        35 of 36 items passed
+          setup/func/SS: -0.012113 ns, u_back.u_merge.g_input[3].u_slice.out_valid$_SDFFE_PP0P_/QN
+          to u_back.u_merge.stage0_entry[35]$_DFF_P_/D; 4 of 43018 endpoints miss, by 0.0206 ns in all
+    FAIL  clocks       16 of 17 items passed
+          pending/slew/*: nothing fails under the pending row ann_engine:clocks:slew/*: remove the row
+    SIGNOFF FAIL ann_engine (not signed off): 27 passed; failed: slack, clocks
+
+The clock slew at TT now passes, since each memory has its own clock
+buffer, and the clocks check failed only because its pending row still
+stood. The row is removed. The setup miss stands in signoff/pending. The
+command reads 10 ps less there than the flow's extraction, on the merge's
+choice of one result a cycle out of four tiles, which drives the enables
+of every input slice. No run after the row's removal was made, so the
+design is not signed off.
+
+========================  ===============
+figure                    value
+========================  ===============
+setup slack at SS         -12.1 ps
+hold slack at FF          +8.8 ps
+static IR drop            1.01% VDD, 1.08% VSS
+power (workload, SS)      313.5 mW
+synthesized cells         70,341
+router violations         0
+========================  ===============
+
+``make flat-timing`` on the same layout reads -2.1 ps of setup at SS on the
+same endpoint, +9.2 ps of hold at FF, a core skew of 30.1 ps at SS and
+23.5 ps at FF across both levels, and at least 30.9 ps (maximum) and
+15.2 ps (minimum) of margin on every tile port group in every instance. The
+budget table of doc/budget_table.rst comes from this run.
