@@ -70,3 +70,8 @@ figure = "throughput_ratio"
 value = "bench_pairs_per_kcycle / (25 * bench_query_slots)"
 min = 1.0
 
+
+# frozen outline: 349.164 x 424.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 148200

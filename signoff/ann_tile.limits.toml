@@ -32,3 +32,8 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "bench_pass_cycles"
 max = 160
+
+# frozen outline at 62% utilization: 72.036 x 184.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 13304
