@@ -87,16 +87,24 @@ module merge (
     // accept one result a cycle
     // ----------------------------------------------------------------------
 
-    // A read-modify-write may not read the macro that the stage 2 record writes next cycle.
+    // The pick of one result a cycle is registered as a one-hot grant, and the
+    // granted slice is taken in the next cycle. So the slices' enables and the
+    // stage 0 select hang on the grant register only, never on the arbitration
+    // of the same cycle. A record picked now reads its macro two cycles later,
+    // when the stage 1 record of now writes; so it may not pick that macro.
+    // A slice granted now holds its next result only from the next cycle, so
+    // it is not picked again in this cycle.
     logic [3:0] eligible;
     logic [1:0] turn;
     logic       pick_valid;
     logic [1:0] pick;
+    logic [3:0] grant;
+    logic       grant_valid;
 
     always_comb begin
         for (int tile = 0; tile < 4; tile++) begin
-            eligible[tile] = held_valid[tile]
-                             && (held_data[tile][SINGLE] || !(stage2_valid && stage2_place[0] == held_data[tile][39]));
+            eligible[tile] = held_valid[tile] && !grant[tile]
+                             && (held_data[tile][SINGLE] || !(stage1_valid && stage1_place[0] == held_data[tile][39]));
         end
 
         pick_valid = 1'b0;
@@ -107,16 +115,31 @@ module merge (
                 pick = 2'(turn + 2'(step));
             end
         end
-
-        held_take = '0;
-        held_take[pick] = pick_valid;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             turn <= 2'd0;
-        end else if (pick_valid) begin
-            turn <= pick + 2'd1;
+            grant <= '0;
+        end else begin
+            grant <= '0;
+            if (pick_valid) begin
+                turn <= pick + 2'd1;
+                grant[pick] <= 1'b1;
+            end
+        end
+    end
+
+    assign grant_valid = |grant;
+    assign held_take = grant;
+
+    // the granted result, selected by the one-hot grant
+    logic [51:0] granted;
+
+    always_comb begin
+        granted = '0;
+        for (int tile = 0; tile < 4; tile++) begin
+            granted |= held_data[tile] & {52{grant[tile]}};
         end
     end
 
@@ -166,7 +189,7 @@ module merge (
             stage3_valid <= 1'b0;
             stage4_valid <= 1'b0;
         end else begin
-            stage0_valid <= pick_valid;
+            stage0_valid <= grant_valid;
             stage1_valid <= stage0_valid;
             stage2_valid <= stage1_valid;
             stage3_valid <= stage2_valid;
@@ -175,9 +198,9 @@ module merge (
     end
 
     always_ff @(posedge clk) begin
-        stage0_single <= held_data[pick][SINGLE];
-        stage0_place <= place_of(held_data[pick]);
-        stage0_entry <= held_data[pick][38:0];
+        stage0_single <= granted[SINGLE];
+        stage0_place <= place_of(granted);
+        stage0_entry <= granted[38:0];
         stage1_single <= stage0_single;
         stage1_place <= stage0_place;
         stage1_entry <= stage0_entry;
@@ -224,6 +247,10 @@ module merge (
     // A forwarded value is never farther than the entry read, since entries only get nearer.
     forward_nearer : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (stage2_valid && !stage2_single && match3) |-> !nearer(read_entry, stage3_entry));
+
+    // A granted slice still holds the result that was picked.
+    grant_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        (grant != '0) |-> ($onehot(grant) && (held_valid & grant) == grant));
 
     // A read never meets the write of the record ahead on one macro.
     port_single_use : assert property (@(posedge clk) disable iff (rst !== 1'b0)
