@@ -21,9 +21,11 @@ foreach corner $corners {
 # ================================================================ repair
 # Each round repairs on extracted wires, routes the changed nets again
 # and extracts once more. A round that loses slack is taken back. The
-# margins cover the fill that the next stage adds and the sign-off
-# command's own extraction, which read 9 ps less on an input port path.
-set setup_margin 10.0
+# margins cover the fill that the next stage adds and the gap to the
+# sign-off command's own extraction: it read 9 ps less on an input port
+# path, and 10 ps less on the merge's pick path (-12.1 against -2.1 ps at
+# SS in the second whole top run), so setup aims at that gap plus 10 ps.
+set setup_margin 20.0
 set hold_margin  5.0
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 source $::env(ROUTED_REPAIR_HOOK)
