@@ -8,9 +8,8 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+results=build/ci/results
+: > "$results"
 
 step() {
     local name=$1
@@ -19,15 +18,36 @@ step() {
     local start=$SECONDS
     echo "=== $name: $*"
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $name" >> "$results"
         echo "PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
+        echo "FAIL $name" >> "$results"
         echo "FAIL $name ($((SECONDS - start)) s)"
         tail -25 "$log"
     fi
     grep -h "^SIGNOFF \|^figures:\|^PASS \|^FAIL \|^        fail\|^placed:" "$log" | head -30 || true
+}
+
+# Independent steps run side by side with the foreground ones. Each keeps
+# its own log, and its summary is printed when it is joined.
+background_pids=()
+background_names=()
+
+background() {
+    local name=$1
+    step "$@" > "build/ci/$name.summary" 2>&1 &
+    background_pids+=($!)
+    background_names+=("$name")
+}
+
+join_steps() {
+    local index
+    for index in "${!background_pids[@]}"; do
+        wait "${background_pids[$index]}"
+        cat "build/ci/${background_names[$index]}.summary"
+    done
+    background_pids=()
+    background_names=()
 }
 
 # signoff verdicts other than FAIL and ERROR
@@ -44,22 +64,26 @@ signoff_step() {
     esac
 }
 
-# sources
+# sources, side by side with the tile's layout
+background tile_function signoff_step tile_function signoff/ann_tile.toml --only lock,design,bench,coverage,mutants
+background engine_function signoff_step engine_function signoff/ann_engine.toml --only lock,design,bench,coverage,mutants
 step tool_versions make tool-versions
 step lint make lint
-step tile_function signoff_step tile_function signoff/ann_tile.toml --only lock,design,bench,coverage,mutants
-step engine_function signoff_step engine_function signoff/ann_engine.toml --only lock,design,bench,coverage,mutants
 step leaf_fetch_bench make bench-leaf-fetch
 step reset_xcheck make reset-xcheck
 
 # tile layout
 step tile_flow make tile
+join_steps
+background tile_early signoff_step tile_early signoff/ann_tile.toml --early build/ann_tile/place/ann_tile.def
 step tile_verdict scripts/flow_verdict.sh ann_tile build/ann_tile/eco/ann_tile.log after
 step tile_floorplan make check-floorplan-tile
 step floorplan_check_fails make check-floorplan-bad
 
-# engine layout
+# engine layout, beside the tile's early sign-off
 step engine_flow make engine
+join_steps
+background engine_early signoff_step engine_early signoff/ann_engine.toml --early build/ann_engine/place/ann_engine.def
 step engine_verdict scripts/flow_verdict.sh ann_engine build/ann_engine/final/ann_engine.log final
 step engine_floorplan make check-floorplan-engine
 
@@ -79,7 +103,10 @@ flat_timing() {
 step flat_timing flat_timing
 step flat_timing_fails make flat-timing-bad
 step flat_verdict_fails tests/cases/flat_verdict_bad.sh build/ci/flat_run.log build/ci/flat_verdict_bad
+join_steps
 
-echo "failed steps:${failures:- none}"
+passed=$(grep -c "^PASS " "$results")
+failed=$(grep -c "^FAIL " "$results")
+echo "failed steps: $(grep "^FAIL " "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
