@@ -329,6 +329,11 @@ interleaved by the lowest bit of the query index, and each holds two halves of
 1,024 entries. A result with the single bit set is written without a read,
 since it is its query's only result. Any other result is merged by
 read-modify-write, with forwarding between results for one query in flight.
+The merge picks one of the four input registers a cycle in rotating order and
+takes the picked result in the next cycle, so a tile's register is not picked
+in two cycles running. A result that needs a read is not picked while the
+record in stage 1 of the merge is bound for the same macro, since that record
+writes in the cycle of the read.
 
 When every result of a batch is merged, the drain reads the batch in query
 order, sends it on ``m_axis``, writes the empty value back, and marks the half
@@ -607,7 +612,8 @@ path                    capacity                                   demand
 stream and walker       two queries a cycle, binning at least one  0.421 entries a cycle
                         entry a cycle
 query link of a tile    one entry a cycle                          16 entries a pass of 152 cycles
-result link of a tile   one result a cycle                         16 results a pass of 152 cycles
+result link of a tile   one result every two cycles from each      16 results a pass of 152 cycles
+                        tile, one a cycle from all four
 leaf load of a job      128 points one a cycle, after 7 cycles     hidden behind one pass of 152 cycles
                         (at most 3 more with four tiles on a
                         bank)
