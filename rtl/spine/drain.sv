@@ -134,13 +134,16 @@ module drain (
     // read-out of the head batch
     // ----------------------------------------------------------------------
 
-    // The merge owns a macro whenever it asks for it. The drain writes the empty value
-    // back to the entry it read last on a macro before it reads that macro again.
+    // The merge owns a macro whenever it asks for it, and a read goes ahead of a clear. The
+    // drain reads in query order and writes the empty value back later, in address order on
+    // each macro, in cycles that neither the merge nor a read takes. The half is freed once
+    // both macros have caught up.
     logic        running;
     logic [11:0] read_index;
     logic        reads_issued;
-    logic [1:0]  back_pending;
-    logic [1:0][9:0] back_addr;
+    logic [1:0][9:0]  clear_addr_next;
+    logic [1:0][10:0] backlog;
+    logic [1:0]  backlog_any;
     logic [1:0]  back_do;
     logic [1:0]  read_do;
     logic        read_macro;
@@ -153,28 +156,32 @@ module drain (
     assign draining = running;
     assign read_macro = read_index[0];
     assign room = 3'(buffer_count + 3'(stage1_valid) + 3'(stage2_valid)) < 3'(BUFFER_DEPTH);
-    assign read_any = running && !reads_issued && room && !merge_en[read_macro] && !back_pending[read_macro];
-    assign pop = running && reads_issued && back_pending == 2'b00;
+    assign read_any = running && !reads_issued && room && !merge_en[read_macro];
+    assign pop = running && reads_issued && backlog_any == 2'b00;
 
     always_comb begin
         for (int macro = 0; macro < 2; macro++) begin
-            back_do[macro] = back_pending[macro] && !merge_en[macro];
             read_do[macro] = read_any && read_macro == macro[0];
+            back_do[macro] = backlog_any[macro] && !merge_en[macro] && !read_do[macro];
         end
     end
 
-    // The last-index compare is registered, to keep it off the macro enable.
+    // The last-index compare and the backlog test are registered, to keep them off the
+    // macro enable.
     always_ff @(posedge clk) begin
         if (rst) begin
             running <= 1'b0;
             read_index <= '0;
             reads_issued <= 1'b0;
-            back_pending <= '0;
+            backlog <= '0;
+            backlog_any <= '0;
+            clear_addr_next <= '0;
         end else begin
             if (!running && !clearing && entry_valid[0] && entry_searched[0]) begin
                 running <= 1'b1;
                 read_index <= '0;
                 reads_issued <= 1'b0;
+                clear_addr_next <= '0;
             end else if (pop) begin
                 running <= 1'b0;
             end else if (read_any) begin
@@ -183,19 +190,11 @@ module drain (
             end
 
             for (int macro = 0; macro < 2; macro++) begin
-                if (read_do[macro]) begin
-                    back_pending[macro] <= 1'b1;
-                end else if (back_do[macro]) begin
-                    back_pending[macro] <= 1'b0;
+                if (back_do[macro]) begin
+                    clear_addr_next[macro] <= clear_addr_next[macro] + 10'd1;
                 end
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int macro = 0; macro < 2; macro++) begin
-            if (read_do[macro]) begin
-                back_addr[macro] <= read_index[10:1];
+                backlog[macro] <= backlog[macro] + 11'(read_do[macro]) - 11'(back_do[macro]);
+                backlog_any[macro] <= backlog[macro] + 11'(read_do[macro]) - 11'(back_do[macro]) != 11'd0;
             end
         end
     end
@@ -244,7 +243,7 @@ module drain (
             end else begin
                 en = back_do[macro] || read_do[macro];
                 write = back_do[macro];
-                addr = {entry_parity[0], back_do[macro] ? back_addr[macro] : read_index[10:1]};
+                addr = {entry_parity[0], back_do[macro] ? clear_addr_next[macro] : read_index[10:1]};
                 wdata = EMPTY;
             end
         end
@@ -374,6 +373,8 @@ module drain (
         buffer_count <= 3'(BUFFER_DEPTH));
     no_merge_while_clearing : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         clearing |-> merge_en == 2'b00);
+    clear_behind_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(back_do[0] && backlog[0] == 11'd0) && !(back_do[1] && backlog[1] == 11'd0));
     merge_not_on_drained_half : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (running && merge_write[0]) |-> merge_addr[0][10] != entry_parity[0]);
 
