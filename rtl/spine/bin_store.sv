@@ -167,11 +167,12 @@ module bin_store (
     assign new_chunk    = (slot == 4'd0);
     assign write_chunk  = new_chunk ? free_chunk : lookup_tail;
 
-    // Binning waits whenever no chunk is free, needed or not, which keeps
-    // the table lookup out of the handshake path. It also gives way to a job
-    // take or a tail update, so that each table has one write port.
+    // Binning waits for a free chunk only when the entry opens one. The slot
+    // is held in a register, so the table lookup stays out of the handshake
+    // path. Binning also gives way to a job take or a tail update, so that
+    // each table has one write port.
     assign table_busy   = round_active | stage_hold | take_valid | retreat_done;
-    assign entry_accept = held_valid & ~held_end & ~table_busy & free_available;
+    assign entry_accept = held_valid & ~held_end & ~table_busy & (free_available | ~new_chunk);
     assign end_accept   = held_valid & held_end & ~table_busy;
     assign held_taken   = entry_accept | end_accept;
     assign allocate     = entry_accept & new_chunk;
@@ -389,7 +390,7 @@ module bin_store (
             round_request <= 1'b0;
             round_parity <= 1'b0;
         end else begin
-            round_request <= held_valid & ~held_end & ~free_available & ~round_active
+            round_request <= held_valid & ~held_end & new_chunk & ~free_available & ~round_active
                            & ~op_valid & (merge_valid == 3'd0) & (queued == 3'd0)
                            & (table_chunks[entry_parity] == ALL_CHUNKS);
             round_parity <= entry_parity;
