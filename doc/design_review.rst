@@ -18,7 +18,9 @@ second review worked the fixed plan again. The findings, and how the
 specification now settles each one, are listed in the following table. Rows
 R1 to R10 come from the first review, R11 to R15 from the second, and R16 to
 R19 were found while deriving the sizes of the specification and in the first
-RTL and layout runs.
+RTL and layout runs. R20 to R24 come from a review of the change to the result
+memory's access plan that R16 called for, worked against the requirements and
+the specification of section Merge and drain only.
 
 Engine runs are those of the engine testbench (tb/ann_engine_tb.sv), tile
 runs those of the tile testbench (tb/ann_tile_tb.sv). A status of passed
@@ -187,12 +189,12 @@ are decided.
        leaf, the result macros bound the engine at exactly 0.400 pairs a cycle,
        with no margin (section Result-memory bandwidth).
      - low
-     - None yet. The engine run merge_single measures 357.9 pairs a thousand
-       cycles for two such batches. Two batches of exactly 256 chunks each
-       also started two rounds while the searched batch could still free
-       chunks, which adds to the loss.
+     - The drain writes its entries back in idle cycles (R21), the merge
+       leaves holes for a waiting drain read (R20), and binning no longer
+       waits for a free chunk that it does not need (R22). The bound becomes
+       0.444 pairs a cycle (section Result-memory bandwidth).
      - engine run merge_single (``copy_pairs_per_kcycle``)
-     - open, 357.9 against 400
+     - passed: 430.1 against 400, from 357.9
    * - R17
      - The rule that ``s_axis_tready`` is low while TDEST is 1 needs a path
        from the ``s_axis_tdest`` port to the ``s_axis_tready`` port, which has
@@ -228,3 +230,75 @@ are decided.
        of leaves reaches this case, and binning still outruns the search.
      - engine runs hot_leaf and random measure the ordinary cases only
      - open
+   * - R20
+     - The merge owned a macro whenever it asked for it. A stream of
+       read-modify-writes picked every other cycle fills the loaded macro, so
+       with every query copied and the parity following the leaf the drain of
+       batch k got no cycle during either half of the search of batch k + 1.
+       The search took 8,192 cycles and the drain 2,048 after it, 10,240
+       cycles for 4,096 pairs, exactly 0.400 pairs a cycle (engine run
+       merge_single with R21 and R22 alone, 400.0).
+     - medium
+     - A drain read that waits on a macro held by the merge is registered as
+       a hold. The merge then leaves out its pick for that macro once, in a
+       cycle in which the pick could have read, at most once in four cycles.
+       The read slot two cycles later and the write slot three cycles after
+       that both serve drain reads, so each drain read on the loaded macro
+       costs it one access.
+     - engine run merge_single (``copy_pairs_per_kcycle``), assertions
+       ``hole_kept_0`` and ``hole_kept_1``, which fail when the hole ignores
+       a write in flight
+     - passed: 430.1
+   * - R21
+     - The drain wrote the empty value back before it read its macro again,
+       so each drained entry cost two accesses of its macro in the half in
+       which the merge loaded it. With every query copied each half needed
+       4,096 merge and 1,024 drain accesses of one macro, 5,120 cycles for
+       2,048 pairs, no faster than 0.400.
+     - medium
+     - The drain reads in query order and writes back later, in address
+       order on each macro, in cycles that neither the merge nor a drain read
+       uses. The half is marked drained when both macros have caught up. The
+       loaded macro then serves only the reads, 9,216 cycles for 4,096 pairs.
+     - engine runs merge_single (``merge_pairs_per_kcycle`` 482.4 to 500.0),
+       backpressure and parity_n2, assertion ``clear_behind_read``, which
+       fails when a write-back may pass its read
+     - passed
+   * - R22
+     - Binning waited for a free chunk even for an entry that fitted in its
+       leaf's tail chunk. A batch of exactly 256 chunks (2,048 queries, every
+       one copied) took the last free chunk before its last entries were
+       binned and started a round. The round held off binning of the next
+       batch while its jobs were issued, and the tiles stood idle for about
+       1,800 cycles at the next batch boundary.
+     - medium
+     - An entry that fits in its tail chunk is binned without a free chunk,
+       and a round is asked for only when the waiting entry opens a chunk.
+     - engine runs merge_single (no round for two such batches, 357.9 to
+       400.0 with R21 alone) and full_store (a round for more than 256
+       chunks)
+     - passed
+   * - R23
+     - Holes serve drain reads only. The write-backs of the loaded macro
+       wait until its half of the search ends, so the drained half is freed
+       up to one half of a search later than its reads end.
+     - low
+     - None. The next batch of that parity claims the half only after every
+       job of the batch between is issued, by which time the other macro is
+       loaded. A stream of five copied batches, run outside the testbench,
+       gave 430.1 pairs a thousand cycles with holes for write-backs and
+       without.
+     - engine run merge_single
+     - open
+   * - R24
+     - The hole adds a term to the merge's pick, the drain's write-back
+       enable now also waits on a drain read of the same cycle, and binning
+       accepts an entry on one more term. All inputs of these terms are
+       flops, but the merge's pick and the macro enables are the paths that
+       missed setup by 12.1 ps in the top's second sign-off run.
+     - medium
+     - None yet. The change adds 28 flops (write-back pointers and backlogs,
+       holds and hole timers) and no wide select.
+     - synthesis, placement and sign-off timing of the top, not run on this
+       change
+     - planned

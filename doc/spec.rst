@@ -258,10 +258,12 @@ evenly: the beats of a batch of E entries are all taken within E + 32 cycles
 of its first beat, the 32 cycles covering the walker and bin-store pipeline. A sequence that puts every write on one bank can bring it down to two
 thirds of an entry a cycle.
 
-When no chunk is free and the searching batch cannot free one, the walker
-stalls, the scheduler searches the binned part of the batch as a round, and
-binning resumes. Because the merge keeps the nearer answer, a batch searched
-in several rounds gives the same results.
+An entry that fits in its leaf's tail chunk is binned whether or not a chunk
+is free. When an entry needs a new chunk, no chunk is free and the searching
+batch cannot free one, the walker stalls, the scheduler searches the binned
+part of the batch as a round, and binning resumes. A batch of exactly 256
+chunks therefore needs no round. Because the merge keeps the nearer answer, a
+batch searched in several rounds gives the same results.
 
 Scheduling
 ----------
@@ -331,9 +333,32 @@ since it is its query's only result. Any other result is merged by
 read-modify-write, with forwarding between results for one query in flight.
 
 When every result of a batch is merged, the drain reads the batch in query
-order, sends it on ``m_axis``, writes the empty value back, and marks the half
-drained. The merge and the drain share the macros by arbitration. Merging into
-a half waits until its previous batch is drained.
+order and sends it on ``m_axis``. It writes the empty value back into each
+entry that it has read, in address order on each macro, in cycles that neither
+the merge nor a drain read uses. The half is marked drained when every entry
+is read and written back. Merging into a half waits until its previous batch
+is drained.
+
+The merge and the drain share the macros by the priorities of the following
+table.
+
+========  ==========================  =========================================
+priority  access                      when
+========  ==========================  =========================================
+1         merge read or write         whenever the merge pipeline holds one
+2         drain read                  in query order, when the output buffer
+                                      has room
+3         drain write-back            behind the reads of its own macro
+========  ==========================  =========================================
+
+The merge picks one result a cycle, and a read-modify-write on one macro can
+be picked every other cycle, so the merge alone can fill a macro. A drain read
+that waits on a busy macro is registered as a hold, and the merge then leaves
+out its pick for that macro in one cycle in which the macro could have taken
+a read. This hole frees the macro two cycles later, for the waiting read, and
+again three cycles after that, in the write slot of the pick left out, which
+the drain uses for its next read of the macro. The merge gives a macro at most
+one hole in four cycles.
 
 Clocks and modes
 ================
@@ -620,17 +645,21 @@ Result-memory bandwidth
 Each result macro is single-port and makes one access a cycle. The cost of
 each kind of access is listed in the following table.
 
-=============================  ==================================
-access                         cost on its macro
-=============================  ==================================
-merge of a result, single set  one write
-merge of any other result      one read and one write
-drain of a query               one read and one write-back
-=============================  ==================================
+==============================  ==========================================
+access                          cost on its macro
+==============================  ==========================================
+merge of a result, single set   one write
+merge of any other result       one read and one write
+drain of a query                one read
+write-back of a drained entry   one write, in a cycle left idle
+==============================  ==========================================
 
 The macros are interleaved by the lowest bit of the query index, and the drain
-goes in query order. A drain of d beats a cycle therefore takes d accesses a
+goes in query order. A drain of d beats a cycle therefore needs d / 2 reads a
 cycle of each macro, and it can go no faster than the busier macro allows.
+The write-backs are not in that order. They wait for idle cycles of their own
+macro, and they only have to finish before the next batch of the same parity
+claims the half.
 
 The load is worst when the index parity follows the leaf, so that all four
 tiles feed one macro at a time. Take a batch of 2,048 queries without sibling
@@ -639,28 +668,54 @@ leaves of 32. The scheduler issues the fuller even bins first, so for the first
 half of the search every result goes to one macro, and for the second half to
 the other. At the derived rate a half lasts 1,024 / 0.421 = 2,432 cycles. In
 that time the drain of the previous batch must send half of its 2,048 beats,
-which costs 1,024 accesses of each macro. The loaded macro's budget for one
-half is given in the following table (estimates).
+which costs 512 reads of each macro. The write-backs of the loaded macro move
+to the other half of the search, where that macro has 2,432 - 512 = 1,920
+cycles left for its 1,024 write-backs. The loaded macro's budget for one half
+is given in the following table (estimates).
 
 ====================  ===============  ===============  ===============  =================================
-case                  merge accesses   cycles left for  drain accesses   outcome
+case                  merge accesses   cycles left for  drain reads      outcome
                                        the drain        needed
 ====================  ===============  ===============  ===============  =================================
-without single bit    2,048            384              1,024            half takes 3,072 cycles,
-                                                                         0.333 pairs a cycle
-with single bit       1,024            1,408            1,024            meets, 384 cycles to spare
+without single bit    2,048            384              512              half takes 2,560 cycles,
+                                                                         0.400 pairs a cycle
+with single bit       1,024            1,408            512              meets, 896 cycles to spare
 ====================  ===============  ===============  ===============  =================================
 
-Without the single bit this batch falls below the required rate under any
-arbitration, so results of queries without a sibling copy are written without
-a read.
+Without the single bit this batch would sit exactly at the required rate, so
+results of queries without a sibling copy are written without a read.
 
 The single bit does not help a batch in which every query has a sibling copy.
-With the same parity pattern each half then brings 2,048 read-modify-writes and
-1,024 drain accesses to one macro, 5,120 cycles, so 4,096 pairs take 10,240
-cycles. That is exactly 0.400 pairs a cycle (estimate), with no margin, and it
-holds only if the merge and the drain leave no macro cycle idle while either
-of them waits.
+With the same parity pattern the batch holds 4,096 query-leaf pairs, and each
+half of its search brings 2,048 read-modify-writes (4,096 accesses) to one
+macro. The drain of the previous batch needs 1,024 reads of each macro over
+the whole search, and the loaded macro must serve its share of them in its
+own half, through the holes, at one access for each read. The write-backs of
+each macro fall in the other half. The search of the batch takes at least the
+cycles of the following table (estimates).
+
+==============================  ===================  ===================
+term                            first half (macro 0  second half (macro 1
+                                loaded)              loaded)
+==============================  ===================  ===================
+merge accesses                  4,096                4,096
+drain reads on the loaded       r                    1,024 - r
+macro
+==============================  ===================  ===================
+
+The two halves take 8,192 + 1,024 = 9,216 cycles for 4,096 pairs, which is
+4,096 / 9,216 = 0.444 pairs a cycle, 11% above the required 0.4 and above the
+tiles' own rate. The write-backs add 1,024 accesses to each macro in the half
+in which it is not loaded, where it has 9,216 / 2 - 1,024 = 3,584 cycles free
+at the least.
+
+The engine run merge_single measures both cases with the parity pattern
+above, on 16 slots: 500.0 pairs a thousand cycles for three batches without
+copies (``merge_pairs_per_kcycle``) and 430.1 for two batches with every query
+copied (``copy_pairs_per_kcycle``). The window of the second figure
+holds the whole search of the second copied batch, 9,524 cycles against the
+9,216 derived. The rest is the start and the end of the search, when fewer
+than four tiles deliver results.
 
 Leaf-load budget
 ----------------
