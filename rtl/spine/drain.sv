@@ -12,6 +12,7 @@ module drain (
     input  logic [1:0][10:0]    merge_addr,
     input  logic [1:0][38:0]    merge_wdata,
     output logic [1:0][38:0]    mem_rdata,
+    output logic [1:0]          drain_hold,
     input  logic [1:0][12:0]    merged_count,
 
     // batch descriptors and result halves
@@ -176,6 +177,7 @@ module drain (
             backlog <= '0;
             backlog_any <= '0;
             clear_addr_next <= '0;
+            drain_hold <= '0;
         end else begin
             if (!running && !clearing && entry_valid[0] && entry_searched[0]) begin
                 running <= 1'b1;
@@ -190,6 +192,7 @@ module drain (
             end
 
             for (int macro = 0; macro < 2; macro++) begin
+                drain_hold[macro] <= running && !reads_issued && room && read_macro == macro[0] && merge_en[macro];
                 if (back_do[macro]) begin
                     clear_addr_next[macro] <= clear_addr_next[macro] + 10'd1;
                 end

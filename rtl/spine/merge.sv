@@ -17,6 +17,7 @@ module merge (
     output logic [1:0][10:0]    mem_addr,
     output logic [1:0][38:0]    mem_wdata,
     input  logic [1:0][38:0]    mem_rdata,
+    input  logic [1:0]          drain_hold,
 
     // merged results per batch parity
     input  logic [1:0]          half_claim,
@@ -101,9 +102,21 @@ module merge (
     logic [3:0] grant;
     logic       grant_valid;
 
+    // A drain blocked on a macro gets a hole. The pick for that macro is left out in one
+    // cycle in which the macro could have taken a read, so the read slot two cycles later
+    // and the write slot three cycles after that stay free. The drain reads in the first
+    // and, after a read of the other macro, in the second.
+    logic [1:0]      hole;
+    logic [1:0][1:0] hole_wait;
+
     always_comb begin
+        for (int macro = 0; macro < 2; macro++) begin
+            hole[macro] = drain_hold[macro] && hole_wait[macro] == 2'd0
+                          && !(stage1_valid && stage1_place[0] == macro[0]);
+        end
+
         for (int tile = 0; tile < 4; tile++) begin
-            eligible[tile] = held_valid[tile] && !grant[tile]
+            eligible[tile] = held_valid[tile] && !grant[tile] && !hole[held_data[tile][39]]
                              && (held_data[tile][SINGLE] || !(stage1_valid && stage1_place[0] == held_data[tile][39]));
         end
 
@@ -113,6 +126,20 @@ module merge (
             if (eligible[2'(turn + 2'(step))]) begin
                 pick_valid = 1'b1;
                 pick = 2'(turn + 2'(step));
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hole_wait <= '0;
+        end else begin
+            for (int macro = 0; macro < 2; macro++) begin
+                if (hole[macro]) begin
+                    hole_wait[macro] <= 2'd3;
+                end else if (hole_wait[macro] != 2'd0) begin
+                    hole_wait[macro] <= hole_wait[macro] - 2'd1;
+                end
             end
         end
     end
@@ -255,6 +282,12 @@ module merge (
     // A read never meets the write of the record ahead on one macro.
     port_single_use : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(stage0_valid && !stage0_single && stage3_valid && stage0_place[0] == stage3_place[0]));
+
+    // A hole leaves its macro to the drain two cycles later.
+    hole_kept_0 : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        $past(hole[0], 2) |-> !mem_en[0]);
+    hole_kept_1 : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        $past(hole[1], 2) |-> !mem_en[1]);
 
     // No write lands on a half in the cycle it is claimed.
     claim_quiet : assert property (@(posedge clk) disable iff (rst !== 1'b0)

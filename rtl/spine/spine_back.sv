@@ -70,6 +70,7 @@ module spine_back #(
     logic [1:0][10:0] merge_addr;
     logic [1:0][38:0] merge_wdata;
     logic [1:0][38:0] mem_rdata;
+    logic [1:0]       drain_hold;
     logic [1:0][12:0] merged_count;
     logic             draining;
     logic             ev_batch_out;
@@ -105,6 +106,7 @@ module spine_back #(
         .mem_addr     (merge_addr),
         .mem_wdata    (merge_wdata),
         .mem_rdata    (mem_rdata),
+        .drain_hold   (drain_hold),
         .half_claim   (half_claim),
         .merged_count (merged_count)
     );
@@ -117,6 +119,7 @@ module spine_back #(
         .merge_addr         (merge_addr),
         .merge_wdata        (merge_wdata),
         .mem_rdata          (mem_rdata),
+        .drain_hold         (drain_hold),
         .merged_count       (merged_count),
         .batch_valid        (batch_valid),
         .batch_ready        (batch_ready),
