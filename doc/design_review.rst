@@ -26,7 +26,8 @@ Engine runs are those of the engine testbench (tb/ann_engine_tb.sv), tile
 runs those of the tile testbench (tb/ann_tile_tb.sv). A status of passed
 names runs of the benches at commit 5cbc243 that passed, planned means that
 the test or run does not exist yet, and open means that no fix and no test
-are decided. Rows R20 to R24 name runs of the engine testbench at commit c16aee1.
+are decided. Rows R20 to R24 name runs of the engine testbench at commit
+c16aee1.
 
 .. list-table::
    :header-rows: 1
