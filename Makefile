@@ -51,8 +51,9 @@ TILE_RTL     := rtl/common/ann_pkg.sv \
                 $(sort $(wildcard rtl/tile/*.sv))
 TILE_MACROS  := fakeram7_128x64 fakeram_256x64
 TILE_FLOW_SDC := constraints/ann_tile_flow.sdc
-TILE_SDCS    := constraints/ann_tile_common.sdc $(TILE_FLOW_SDC) \
-                constraints/ann_tile_func.sdc constraints/ann_tile_shift.sdc
+# Synthesis and layout read the flow constraints only; the mode files are
+# read by sign-off alone, so a change to them rebuilds no stage.
+TILE_SDCS    := constraints/ann_tile_common.sdc $(TILE_FLOW_SDC)
 TILE_SETUP   := flow/tile/settings.tcl flow/tile/setup.tcl flow/common/scan_cells.tcl
 
 TILE_NETLIST := $(TILE)/synth/ann_tile.v

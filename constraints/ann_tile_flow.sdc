@@ -11,7 +11,10 @@ set port_max         444.0
 
 source [file join [file dirname [info script]] ann_tile_common.sdc]
 
-# Each sign-off mode holds these two inputs constant by case analysis, so no
-# path from them is timed there. Here they are cut to keep the scan enable
-# tree out of functional setup repair.
-set_false_path -from [get_ports {scan_en test_mode}]
+# Test mode is held constant in both sign-off modes, so no path from it is
+# timed there. The scan enable is timed in shift, at 100 MHz, where its
+# tree takes most of the period. Here only its setup check is cut, to keep
+# the tree out of functional setup repair, and its hold check stays, so
+# that hold repair covers the scan enable pins too.
+set_false_path -from [get_ports test_mode]
+set_false_path -setup -from [get_ports scan_en]

@@ -30,7 +30,10 @@ model = ["model/sram/fakeram_256x64.sv"]
 
 # tile port budgets: 60% of the period outside. The minimum is the final
 # budget from the flat run of the four instances, where every group showed
-# at least +6.2 ps outside at FF; the tile's constraints keep -40 ps.
+# at least +6.2 ps outside at FF. The tile's own constraints keep the
+# stricter -40 ps on purpose: the tile is closed to it, which leaves 30 ps
+# of hold at each port to the top, and relaxing it would reopen a closed
+# tile for no gain at the top.
 [[timing.port]]
 name      = ["job_*", "query_*", "fetch_*", "leaf_*", "result_*"]
 modes     = ["func"]

@@ -12,8 +12,9 @@ ENGINE_RTL    := rtl/common/ann_pkg.sv \
                  $(sort $(wildcard rtl/tile/*.sv))
 ENGINE_MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_2048x39
 ENGINE_FLOW_SDC := constraints/ann_engine_flow.sdc
-ENGINE_SDCS   := constraints/ann_engine_common.sdc $(ENGINE_FLOW_SDC) \
-                 constraints/ann_engine_func.sdc constraints/ann_engine_shift.sdc
+# Synthesis and layout read the flow constraints only; the mode files are
+# read by sign-off alone, so a change to them rebuilds no stage.
+ENGINE_SDCS   := constraints/ann_engine_common.sdc $(ENGINE_FLOW_SDC)
 ENGINE_SETUP  := flow/engine/settings.tcl flow/engine/setup.tcl flow/common/scan_cells.tcl
 
 # The tile is a hardened block here, read from its abstract and slow view.
