@@ -216,3 +216,4 @@ include scripts/own_checks.mk
 include tools/equiv.mk
 include scripts/flat.mk
 include scripts/signoff.mk
+include scripts/views.mk
