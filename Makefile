@@ -217,3 +217,4 @@ include tools/equiv.mk
 include scripts/flat.mk
 include scripts/signoff.mk
 include scripts/views.mk
+include scripts/mutant_proofs.mk

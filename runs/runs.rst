@@ -322,35 +322,76 @@ mutant the bank stalls::
 
     cycle 24438: all leaves of map bank 3: 1 batches still outstanding after 2000 cycles
 
-No stimulus was found for the other five. Each is listed with the reason,
-and none was removed by a change to the design. The proofs named in the
-table were run on copies of the RTL outside the repository (SymbiYosys
-k-induction and ABC's PDR), and are not part of the project's checks.
+No stimulus within the specification was found for the other five, and none
+was removed by a change to the design. The four tile survivors rest on
+proofs that ``make mutant-proofs`` runs outside CI on the repository's own
+RTL, with SymbiYosys (k-induction on smtbmc with z3) or ABC's PDR. Each
+harness joins the modules that decide the property and leaves their other
+inputs free, but for what the rest of the tile guarantees (an entry is read
+only when ready, a job holds 1 to 256 queries). The first cycle is
+in reset, and the reset is free after it. The open front end reads no
+concurrent assertions, so the RTL's own assertions are left out of the
+proofs and the harnesses state their properties themselves. A proof passes
+only on the status PASS, so a failed or undecided induction, a time-out or
+an error fails the target. The run gave::
 
-======  ====================================  ==========================================
-run     mutant                                reason it survives
-======  ====================================  ==========================================
-tile    job intake, ``queue_room[1]`` stuck   The queue room is exactly 256 whenever a
-        at 0 in the admission compare         job is held, so bit 1 is always 0 there
-                                              (k-induction, job counts 1 to 256).
-tile    job intake, ``held & ~take`` stuck    Never true for job counts of 1 to 256,
-        at 0                                  the specification's range (same proof).
-tile    slot 15 ``query_active`` stuck at 1   The first query of every pass is shifted
-                                              into slot 15, so it is always loaded when
-                                              the pass's first point reaches it (PDR on
-                                              the pass control with a hand model of the
-                                              slot chain; the whole tile timed out).
-tile    leaf buffer 0 ``en`` stuck at 1       Adds reads in idle cycles only. Every point
-                                              a slot uses comes from a read two cycles
-                                              earlier, so no output can differ. Argued,
-                                              not proved.
-engine  tile 1 result drain, ``drain_done``   The tile bench catches it (runs random,
-        high on every shift                   queue, backpressure). In the engine the
-                                              merge drains a tile within 35 of the 88
-                                              cycles that would expose it (smallest
-                                              margin 53 cycles, run merge_single), so
-                                              the engine's ports cannot reach it.
-======  ====================================  ==========================================
+    mutant proof intake: PASS (1 s)
+    mutant proof slot: PASS (50 s)
+    mutant proof leaf: PASS (0 s)
+    mutant proof chain: PASS (102 s)
+
+``make mutant-proofs-bad`` runs each harness once more with wider inputs or
+a wider claim (job counts up to 511, job counts of zero, gap points taken as
+read, valid points unequal between the copies), and each fails on its own
+assertion with a trace::
+
+    mutant proof intake: failed on held_taken, as it must
+    mutant proof slot: failed on last_slot_active, as it must
+    mutant proof leaf: failed on taken_read_enabled, as it must
+    mutant proof chain: failed on state_equal, as it must
+
+The first failure is also a stimulus for the second survivor, but a job count
+above 256 lies outside the specification's range, so the tile testbench does
+not send one. The survivors, with the reason and the proof behind each, are
+listed in the following table.
+
+======  ======================================  ==========================================  ====================
+run     mutant                                  reason it survives                          proof
+======  ======================================  ==========================================  ====================
+tile    job intake, ``queue_room[1]`` stuck at  The queue room is exactly 256 whenever a    intake (job intake
+        0 in the admission compare              job is held, so bit 1 is never read as      and query queue,
+                                                one there.                                  k-induction)
+tile    job intake, ``held & ~take`` stuck at   A held job is taken in its first cycle      intake
+        0                                       for job counts of 1 to 256.
+tile    slot 15 ``query_active`` stuck at 1     The first query of every pass is shifted    slot (pass control
+                                                into slot 15, so the flag is set whenever   and all 16 slots,
+                                                the slot reads it, as the first distance    PDR)
+                                                of a pass leaves its pipeline.
+tile    leaf buffer 0 ``en`` stuck at 1         The mutant adds reads in cycles with the    leaf (leaf buffers
+                                                enable low. Those cycles never write, and   and pass control,
+                                                no point that the slots take as present     k-induction), chain
+                                                comes from such a read. A point read in a   (two slot chains,
+                                                gap reaches no output of the slot chain.    k-induction);
+                                                                                            partly argued
+engine  tile 1 result drain, ``drain_done``     The tile bench catches it (runs random,     argued only
+        high on every shift                     queue, backpressure). In the engine the
+                                                merge drains a tile within 35 of the 88
+                                                cycles that would expose it (smallest
+                                                margin 53 cycles, run merge_single), so
+                                                the engine's ports cannot reach it.
+======  ======================================  ==========================================  ====================
+
+Two steps of the leaf buffer proof are argued, not proved. The chain proof
+cuts each slot's distance and ID registers and assumes them equal in both
+copies for a valid point, because a two-copy proof of a single slot with its
+squares did not finish within 15 minutes (smtbmc with Yices). The distance
+pipeline holds no reset, enable or feedback on its data, so equal valid
+points and queries give equal distances four cycles later. The step from the
+leaf proof to equal point data rests on the macro model, in which a read
+with the write enable low changes only the read data. The engine survivor
+has no proof, since a proof on the whole engine was not attempted. Its
+margin comes from the engine's mutant run of R15, before the merge's grant
+was registered a cycle later, and was not measured again.
 
 R16 First whole sign-off run of the top
 ---------------------------------------
