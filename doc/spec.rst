@@ -721,7 +721,9 @@ copies (``merge_pairs_per_kcycle``) and 430.1 for two batches with every query
 copied (``copy_pairs_per_kcycle``). The window of the second figure
 holds the whole search of the second copied batch, 9,524 cycles against the
 9,216 derived. The rest is the start and the end of the search, when fewer
-than four tiles deliver results.
+than four tiles deliver results. The bench holds the copied case to at least
+420 pairs a thousand cycles, the derived 444 less about 5% for that start and
+end, so that a merge whose holes fall where they free nothing fails it.
 
 Leaf-load budget
 ----------------

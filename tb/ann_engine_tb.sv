@@ -1682,11 +1682,16 @@ module ann_engine_tb;
         check_idle_status("parity");
     endtask
 
+    // The copied case's floor: the derived 444 pairs a kcycle, less the start
+    // and the end of the search, when fewer than four tiles deliver.
+    localparam real COPY_RATE_MIN = 420.0;
+
     // index parity follows the leaf, so the tiles feed one result macro at a time
     task automatic run_merge_single();
         int first;
         int batches;
         int margin;
+        real copy_rate;
         batches = 3;
         margin = 400;
         start_run();
@@ -1713,7 +1718,11 @@ module ann_engine_tb;
             push_batch(0, 0);
         end
         wait_idle(IDLE_TIMEOUT, "merge with copies");
-        $display("FIGURE copy_pairs_per_kcycle %0.1f", pair_rate(first, 2));
+        copy_rate = pair_rate(first, 2);
+        $display("FIGURE copy_pairs_per_kcycle %0.1f", copy_rate);
+        if (copy_rate < COPY_RATE_MIN) begin
+            fail($sformatf("copied case at %0.1f pairs a kcycle, below %0.1f", copy_rate, COPY_RATE_MIN));
+        end
         check_counters("merge");
         check_idle_status("merge");
     endtask
