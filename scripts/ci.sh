@@ -84,7 +84,7 @@ step floorplan_check_fails make check-floorplan-bad
 step engine_flow make engine
 join_steps
 background engine_early signoff_step engine_early signoff/ann_engine.toml --early build/ann_engine/place/ann_engine.def
-step engine_verdict scripts/flow_verdict.sh ann_engine build/ann_engine/final/ann_engine.log final
+step engine_verdict scripts/flow_verdict.sh ann_engine build/ann_engine/final/ann_engine.log final build/ann_engine/final/ann_engine_report.log
 step engine_floorplan make check-floorplan-engine
 
 # equivalence of each level's last netlist

@@ -2,20 +2,24 @@
 # ==========================================================================
 # flow_verdict.sh : router faults and negative slack against pending
 # ==========================================================================
-# Usage: flow_verdict.sh LEVEL LOG [TAG]. Reads the last stage's summary
-# lines (TAG: setup worst ...; default final) and fails on router
+# Usage: flow_verdict.sh LEVEL LOG [TAG [SLACK_LOG]]. Reads the router
+# violation count from LOG and the slack lines (TAG: setup worst ...;
+# default final) from SLACK_LOG, by default LOG, and fails on router
 # violations or negative slack that signoff/pending does not list.
 
 set -u
 level=$1
 log=$2
 tag=${3:-final}
+slack_log=${4:-$log}
 pending=signoff/pending
 
-if [ ! -s "$log" ]; then
-    echo "flow_verdict: $log is missing or empty"
-    exit 1
-fi
+for file in "$log" "$slack_log"; do
+    if [ ! -s "$file" ]; then
+        echo "flow_verdict: $file is missing or empty"
+        exit 1
+    fi
+done
 
 # rows of the project's own, such as ann_tile_flow_hold
 listed() {
@@ -48,9 +52,9 @@ while read -r corner setup hold; do
         misses=$((misses + 1))
     fi
     echo "flow_verdict: $level $corner setup $setup ps, hold $hold ps"
-done < <(sed -n "s/^$tag: \([A-Z]*\) setup worst \([-0-9.]*\) ps.*hold worst \([-0-9.]*\) ps.*/\1 \2 \3/p" "$log")
+done < <(sed -n "s/^$tag: \([A-Z]*\) setup worst \([-0-9.]*\) ps.*hold worst \([-0-9.]*\) ps.*/\1 \2 \3/p" "$slack_log")
 if [ "$corners" -lt 2 ]; then
-    echo "flow_verdict: $corners corners reported in $log, two expected"
+    echo "flow_verdict: $corners corners reported in $slack_log, two expected"
     exit 1
 fi
 

@@ -53,7 +53,7 @@ $(VIEW_ENGINE)/ann_engine.v: $(ENGINE_FINAL_DIR)/ann_engine.odb
 	@mkdir -p $(@D)
 	cp $(ENGINE_FINAL_DIR)/ann_engine.v $@
 
-$(VIEW_ENGINE)/ann_engine_%.spef: $(ENGINE_FINAL_DIR)/ann_engine.odb
+$(VIEW_ENGINE)/ann_engine_%.spef: $(ENGINE_FINAL_DIR)/ann_engine.spef
 	@mkdir -p $(@D)
 	cp $(ENGINE_FINAL_DIR)/ann_engine.spef $@
 
@@ -74,7 +74,7 @@ $(VIEW_TILE)/ann_tile.lef: $(VIEW_TILE)/ann_tile_SS.lib
 
 # The top reads the tile's views of this folder, so that both levels'
 # views come from the same tile database.
-$(VIEW_ENGINE)/ann_engine_%.lib: $(ENGINE_FINAL_DIR)/ann_engine.odb $(VIEW_TILE)/ann_tile_%.lib \
+$(VIEW_ENGINE)/ann_engine_%.lib: $(ENGINE_FINAL_DIR)/ann_engine.spef $(VIEW_TILE)/ann_tile_%.lib \
                                  $(ENGINE_VIEW_SDC) $(ENGINE_BACKEND) flow/engine/views.tcl
 	@mkdir -p $(@D)
 	ENGINE_SDC=$(ENGINE_VIEW_SDC) ENGINE_CORNERS=$* TILE_VIEW_DIR=$(VIEW_TILE) \
@@ -101,7 +101,7 @@ $(VIEW_TILE)/ann_tile_%.sdc: $(TILE_FINAL_DIR)/ann_tile.odb constraints/ann_tile
 	    || { tail -30 $(@D)/ann_tile_$*_sdc.log; exit 1; }
 	@grep -h "^views:" $(@D)/ann_tile_$*_sdc.log
 
-$(VIEW_ENGINE)/ann_engine_%.sdc: $(ENGINE_FINAL_DIR)/ann_engine.odb constraints/ann_engine_%.sdc \
+$(VIEW_ENGINE)/ann_engine_%.sdc: $(ENGINE_FINAL_DIR)/ann_engine.spef constraints/ann_engine_%.sdc \
                                  constraints/ann_engine_common.sdc $(VIEW_TILE)/ann_tile_SS.lib \
                                  $(ENGINE_VIEW_SDC) $(ENGINE_BACKEND) flow/common/mode_sdc.tcl
 	@mkdir -p $(@D)

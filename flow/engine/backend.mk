@@ -60,7 +60,7 @@ $(ENGINE_ECO).odb: $(ENGINE)/eco/inputs.sum
 	@grep -h -E "^(routed|repaired|clock|eco):" $(basename $@).log
 
 # ======================================================== final layout
-final-engine: $(ENGINE_FINAL).odb
+final-engine: $(ENGINE_FINAL)_electrical.rpt
 
 $(ENGINE)/final/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
 $(ENGINE)/final/inputs.sum: FORCE $(ENGINE_ECO).odb $(ENGINE_SDCS) $(ENGINE_TILE_VIEWS) $(ENGINE_BACKEND) \
@@ -69,7 +69,25 @@ $(ENGINE)/final/inputs.sum: FORCE $(ENGINE_ECO).odb $(ENGINE_SDCS) $(ENGINE_TILE
 
 $(ENGINE_FINAL).odb: $(ENGINE)/final/inputs.sum
 	$(call engine_stage,$(ENGINE_CORNER_VARS) STAGE_IN=$(ENGINE_ECO).odb,flow/engine/finish.tcl)
-	@grep -h -E "^(final|antenna|fill|clock|cells):" $(basename $@).log
+	@grep -h -E "^(final|antenna|fill|cells):" $(basename $@).log
+
+# The final parasitics come from OpenRCX on the final DEF, as sign-off
+# extracts them. The router's own extraction read 10 ps more setup slack
+# at SS on the merge pick path of the second whole top run.
+$(ENGINE_FINAL).spef: $(ENGINE_FINAL).odb $(TILE_LEF) flow/engine/settings.tcl flow/engine/extract.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(TILE_LEF) STAGE_IN=$(ENGINE_FINAL).def STAGE_OUT=$(ENGINE_FINAL) \
+	openroad -exit -no_splash -no_init -threads $(THREADS) flow/engine/extract.tcl \
+	    > $(ENGINE_FINAL)_extract.log 2>&1 || { tail -20 $(ENGINE_FINAL)_extract.log; exit 1; }
+
+# The reports read the parasitics ahead of the constraints, as sign-off
+# does, and are written last by the electrical report.
+$(ENGINE_FINAL)_electrical.rpt: $(ENGINE_FINAL).spef $(ENGINE_SDCS) $(ENGINE_TILE_VIEWS) $(ENGINE_BACKEND) \
+                                flow/engine/report.tcl
+	ENGINE_SDC=$(ENGINE_FLOW_SDC) STAGE_IN=$(ENGINE_FINAL).odb STAGE_SPEF=$(ENGINE_FINAL).spef \
+	STAGE_OUT=$(ENGINE_FINAL) $(ENGINE_CORNER_VARS) \
+	$(PNR_RUN) -log $(ENGINE_FINAL)_report.log flow/engine/report.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(ENGINE_FINAL)_report.log; exit 1; }
+	@grep -h -E "^(final|clock):" $(ENGINE_FINAL)_report.log
 
 # =================================================================== GDS
 # KLayout merges the tile's and the cells' layouts into the routed DEF.

@@ -29,7 +29,7 @@ ENGINE_GRID      := $(ENGINE)/grid/ann_engine
 ENGINE_PLACED    := $(ENGINE)/place/ann_engine
 ENGINE_IMAGE     := doc/images/ann_engine_placed.png
 
-engine: gds-engine
+engine: gds-engine final-engine
 
 # ============================================================== synthesis
 synth-engine: $(ENGINE_NETLIST)

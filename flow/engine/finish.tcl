@@ -57,28 +57,11 @@ if {$gaps > 0} {
 }
 
 # ============================================================ final files
-# The database and DEF are written before extraction, which drops the
-# router's patches.
+# Parasitics and reports follow from the DEF (extract.tcl, report.tcl).
 detailed_route -check_only -output_drc ${out}_drc.rpt
 puts "final: [count_router_violations ${out}_drc.rpt] router violations"
 save_stage
 write_verilog ${out}.v
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${out}.spef
-read_spef ${out}.spef
-
-# ================================================================ reports
-report_corners final
-report_tile_arrivals final
-report_memory_arrivals final
-foreach corner $corners {
-    report_checks -path_delay max -scenes $corner -group_path_count 5 -digits 1 > ${out}_setup_${corner}.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 > ${out}_hold_${corner}.rpt
-    report_clock_latency -clock clk -scenes $corner -include_internal_latency -digits 1 > ${out}_latency_${corner}.rpt
-    report_clock_skew -clock clk -scenes $corner -include_internal_latency -digits 1 > ${out}_skew_${corner}.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${out}_electrical.rpt
 
 set counts {}
 foreach inst [$block getInsts] {
