@@ -15,10 +15,12 @@ set register_max    2500.0
 source [file join [file dirname [info script]] ann_engine_common.sdc]
 
 # Test mode is held constant in both sign-off modes, so no path from it is
-# timed there. The scan enable is timed in shift, at 100 MHz, where its
-# tree takes most of the period. Here only its setup check is cut, to keep
-# the tree out of functional setup repair, and its hold check stays, so
-# that hold repair covers the scan enable pins too.
+# timed there. The scan enable is timed in shift, at 100 MHz, where 3 ns of
+# the period lie outside and the tiles take it 6 ns after the edge. Here it
+# keeps that bound of 3 ns from the port, in place of the core period, so
+# that its tree is built for it and its pins get hold repair. Left
+# unbounded, repair strung 66 buffers ahead of some of its loads, and it
+# reached a tile 3.5 ns after the port.
 set_false_path -from [get_ports test_mode]
 set_input_delay {*}$core_outside 0.0 [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+set_max_delay 3000.0 -from [get_ports scan_en]
