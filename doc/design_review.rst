@@ -298,8 +298,11 @@ c16aee1.
        flops, but the merge's pick and the macro enables are the paths that
        missed setup by 12.1 ps in the top's second sign-off run.
      - medium
-     - None yet. The change adds 28 flops (write-back pointers and backlogs,
-       holds and hole timers) and no wide select.
-     - synthesis, placement and sign-off timing of the top, not run on this
-       change
-     - planned
+     - The change adds 28 flops (write-back pointers and backlogs, holds and
+       hole timers) and no wide select. The top was closed again with it.
+       Placement missed by 12.0 ps on the tree walker to bin store path and
+       on the merge's grant to its turn register, and the clock tree stage
+       repaired both.
+     - layout of the top, run R21 (+20.9 ps of setup at SS on OpenRCX
+       parasitics); whole sign-off run R22
+     - passed in the flow

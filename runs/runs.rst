@@ -493,3 +493,145 @@ same endpoint, +9.2 ps of hold at FF, a core skew of 30.1 ps at SS and
 23.5 ps at FF across both levels, and at least 30.9 ps (maximum) and
 15.2 ps (minimum) of margin on every tile port group in every instance. The
 budget table of doc/budget_table.rst comes from this run.
+
+R19 Setup correlation of the flow and sign-off
+----------------------------------------------
+
+On the layout of R18 the flow's final report read -2.1 ps of setup at SS
+on the merge's pick path, and the sign-off command -12.1 ps. Both figures
+were reproduced by hand on copies of that build: the flow's final session,
+and an OpenROAD session set up from the sign-off command's own script and
+log, which read -12.1126 ps as its report did. The path's stages summed by
+segment are given in the following table, in ps with derates applied.
+
+==========================  ==========  ==========  ========
+segment                     flow        sign-off    change
+==========================  ==========  ==========  ========
+launch clock, cells         372.33      374.21      +1.88
+launch clock, nets          61.03       68.32       +7.29
+data path, cells            614.13      612.16      -1.97
+data path, nets             44.98       51.65       +6.67
+capture clock, cells        327.50      326.70      -0.80
+capture clock, nets         52.02       56.72       +4.70
+clock reconvergence         15.05       15.45       +0.40
+library setup time          24.91       25.34       +0.44
+slack                       -2.11       -12.11      -10.01
+==========================  ==========  ==========  ========
+
+Cell delays differ by at most 1.2 ps a stage, so the gap lies in the
+wires. The rules file, corner, derates, drivers, loads and constraints are
+the same in both sessions, and the two timers agree within 0.5 ps on one
+SPEF. The router's extraction splits each wire into pieces of at most
+50 ohm with its capacitance spread along them. OpenRCX, as the sign-off
+command runs it, keeps a straight wire as one resistor with half of its
+ground capacitance at each end and its coupling at one end. On the first
+clock trunk, for example, the flow's SPEF holds 31 resistors and the
+sign-off SPEF 8, one of them 1,294 ohm, and the Elmore delays are 10.1 and
+12.6 ps. No extraction setting of the router moved its figure past
+-4.0 ps.
+
+The final stage of the top now extracts the final DEF with OpenRCX, as the
+sign-off command does, and its report reads those parasitics before the
+constraints (commit 8e9c09b). On the layout of R18 that report read the
+figures of the following table.
+
+===================  =========  ==============  =========
+figure (ps)          flow R18   flow with fix   sign-off
+===================  =========  ==============  =========
+setup WNS at SS      -2.1       -12.6           -12.1
+setup TNS at SS      -2.1       -22.0           -20.6
+setup WNS at FF      +180.4     +167.7          +167.1
+hold WNS at FF       +10.1      +8.8            +8.8
+===================  =========  ==============  =========
+
+Two smaller differences remain. The flow reads its constraints before any
+parasitics, so its port paths take another reference register and are 2
+to 5 ps optimistic in the repair stages. The routed repair still runs on
+the router's extraction, so it aims at 20 ps of setup (commit b415b16).
+The tile's final SPEF is the router's too. Shift mode, the TT corner and
+the tile pins were not compared.
+
+R20 Tile re-close with the scan enable timed in shift
+-----------------------------------------------------
+
+The shift mode held ``scan_en`` at 1 and func held it at 0, so the scan
+enable's own tree was timed in no mode. Shift now holds only
+``test_mode``. A sign-off timing run on the tile of R17 with that change
+failed hold in shift on the scan enable pins::
+
+    fail hold/shift/FF: -0.037206 ns (at least 0), scan_en to u_slots.g_slot[1].u_slot.result_tag[0]$_DFFE_PP_/SE; 85 of 30616 endpoints miss
+
+The layout constraints cut the scan enable only for setup now, so hold
+repair covers its pins (commit f9c44d7), and the tile was built again from
+synthesis in 4 minutes. The whole sign-off run then gave SIGNOFF PASS and
+wrote its figures to runs/signoff.csv (14.6 minutes)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ann_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+===============================  ==========  ==========
+figure                           R17         R20
+===============================  ==========  ==========
+setup slack at SS                +2.9 ps     +2.2 ps
+hold slack at FF                 +2.7 ps     +2.3 ps
+timed endpoints                  41,102      51,234
+power (SS)                       40.28 mW    40.27 mW
+===============================  ==========  ==========
+
+The tile's constraints keep the first minimum port budget of -40 ps,
+stricter than the -10 ps of its sign-off configuration, on purpose.
+
+R21 Top re-close with the registered pick and the result-memory plan
+--------------------------------------------------------------------
+
+Two RTL changes took their reasons from runs. The merge's pick is now a
+registered one-hot grant, taken a cycle later (commit 8f173c1, reason R18).
+The result-memory access plan of design review rows R20 to R22 lifts the
+copied case to 430.1 pairs a thousand cycles (merge d41a1b8, reason R16).
+All ten engine runs pass. The top was closed again from synthesis with the
+tile of R20, the routed repair aiming at 20 ps, and the final report on
+OpenRCX parasitics. The whole flow took 15 minutes at 4 threads.
+
+The first such build met timing in func, but the flat run failed in shift,
+where the scan enable is now timed::
+
+    flat: MISS SS shift setup -365.6 ps, failing endpoints 20
+    flat: MISS SS shift tile port group scan_en (in) of u_tile2: max outside delay 6488.9 ps against 6000.0 ps
+
+With its setup check cut in the layout constraints, the scan enable's tree
+had been left to the repair, which strung up to 66 buffers ahead of some of
+its loads. The same layout of R18 had 28 there, never timed, since shift
+held the scan enable at 1. The layout constraints now bound the scan enable
+to 3 ns from its port, its share of the shift period (commit 13a7d8b), and
+the build was repeated. Its figures are given in the following table.
+
+=======================  ============  ============
+figure                   R18           R21
+=======================  ============  ============
+setup WNS at SS, placed  n/a           +2.9 ps
+setup WNS at SS, routed  -34.8 ps      +0.1 ps
+setup WNS at SS, final   -2.1 ps       +19.3 ps
+hold WNS at FF, final    +10.1 ps      +9.2 ps
+core skew, tiles and     38.1 ps SS    39.3 ps SS
+strips (flow)            23.3 ps FF    29.2 ps FF
+router violations        0             0
+=======================  ============  ============
+
+The R18 column's final figures come from the router's extraction, and the
+R21 column's from OpenRCX. The merge path of R18 is no longer among the
+worst: the worst setup path at SS runs from the tree walker to the bin
+store. ``make flat-timing`` on this layout and the tile of R20 passed every
+session in 1 minute::
+
+    flat: SS func setup 9.3 ps (0 failing), hold 26.5 ps (0 failing), clk skew 38.1 ps, tile port margin 58.0 ps (latest)
+    flat: SS shift setup 502.5 ps (0 failing), hold 26.5 ps (0 failing), clk skew 38.1 ps, tile port margin 1883.9 ps (latest)
+    flat: FF func setup 193.3 ps (0 failing), hold 9.2 ps (0 failing), clk skew 37.3 ps, tile port margin 16.4 ps (earliest)
+    flat: FF shift setup 626.1 ps (0 failing), hold 9.2 ps (0 failing), clk skew 37.3 ps, tile port margin 46.4 ps (earliest)
+
+The scan enable reaches the tiles' pins 576 to 1,009 ps after the port at
+SS, against the 3 ns that the tile's shift budget leaves. The budget table
+of doc/budget_table.rst was generated again from this run.
