@@ -55,6 +55,15 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "both resets come from outside and pass a two-flop synchronizer"
 
+# In shift the scan enable is free, so the capture path from the core
+# reset into its synchronizer is searched too.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.stage1"]
+modes  = ["shift"]
+reason = "the core reset enters the same two-flop synchronizer in shift as in func, the capture path of its first stage"
+
 # register port between clk and reg_clk: a toggle each way and each
 # side's in-reset flag, each into a two-flop synchronizer
 [[crossing]]
