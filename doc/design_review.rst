@@ -303,6 +303,7 @@ c16aee1.
        Placement missed by 12.0 ps on the tree walker to bin store path and
        on the merge's grant to its turn register, and the clock tree stage
        repaired both.
-     - layout of the top, run R21 (+20.9 ps of setup at SS on OpenRCX
-       parasitics); whole sign-off run R22
-     - passed in the flow
+     - layout of the top, run R21 (+19.3 ps of setup at SS on OpenRCX
+       parasitics); whole sign-off run R22 (+21.1 ps at SS, +9.3 ps of hold
+       at FF)
+     - passed

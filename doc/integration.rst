@@ -11,144 +11,280 @@ Shenyangite-ANN engine integration notes
 Block
 =====
 
-The engine ``ann_engine`` is a hard block of about 375 x 430 um, with four
-instances of the hardened tile ``ann_tile`` inside it. It has one supply and
-one ground, two clocks and two resets. Both streams and the register port are
-on its south edge, and the scan and test ports on its north edge. Its
-function, floorplan and derived sizes are given in the Shenyangite-ANN engine
-specification, and what is seen at its ports in the Shenyangite-ANN engine
-interface.
+The engine ``ann_engine`` is a hard block with four instances of the hardened
+tile ``ann_tile`` inside it. It has one supply and one ground, two clocks and
+two resets. Both streams and the register port are on its south edge, and the
+scan and test ports on its north edge. Its function, floorplan and derived
+sizes are given in the Shenyangite-ANN engine specification, and what is seen
+at its ports in the Shenyangite-ANN engine interface.
 
-Clocks
-======
+The tile is signed off (R20). The top's last whole sign-off run (R22) fails
+on static IR drop on VSS only, on the bottom row's rail under the south pin
+band, so the design is not signed off. The views described here come from the layouts of R21 (top) and
+R20 (tile).
 
-The clocks are listed in the following table. Periods in both modes are those
-of the specification, section Clocks and modes.
+Unless a run is named, a figure in these notes comes from the views run, which
+is ``make views`` on those two layouts (section Hand-off views).
 
-=========  ===================================  ============================================
-clock      source                               relation
-=========  ===================================  ============================================
-clk        SoC core clock                       streams and all logic but the register port
-reg_clk    SoC control fabric                   asynchronous to ``clk``, register port only
-=========  ===================================  ============================================
+Outline and pins
+================
 
-Both clocks run at the scan shift rate in the mode ``shift``. Every crossing
-between the clocks is inside the register port, through its synchronizers.
-The port budgets of section Port budgets count from the mean clock arrival at
-the engine's port registers. The engine's clock insertion delay will be given
-here from the first routed run of the top.
+The outlines and the south edge's pin order are frozen with the RTL. Both are
+given in the following table, with the layers that each level uses.
 
-Resets
-======
+==========  ======================  ==================  =====================
+level       outline (um)            signal layers       pins
+==========  ======================  ==================  =====================
+ann_engine  349.164 x 424.440       M1 to M7            M5, south and north
+ann_tile    72.036 x 184.680        M1 to M6            M4, spine edge
+==========  ======================  ==================  =====================
 
-The resets are listed in the following table. Their minimum lengths are those
-of the specification, section Resets.
+The south edge carries 283 pins on M5 at a pitch of 0.144 um, west to east,
+with each bus from bit 0 upwards. Their groups and the centres of the first
+and last pin of each group are given in the following table.
 
-=========  ===================  ===========================================================
-reset      source               behaviour
-=========  ===================  ===========================================================
-rst_n      SoC reset of the     active low, can be asserted and released at any time,
-           core clock domain    synchronized on assertion and release inside the engine
-reg_rst_n  SoC control fabric   active low, can be asserted and released at any time,
-                                synchronized on assertion and release inside the engine
-=========  ===================  ===========================================================
+=====  =====================================================  =====  ===========================
+order  pins                                                   count  x from the west (um)
+=====  =====================================================  =====  ===========================
+1      ``clk``, ``rst_n``                                     2      154.236 to 154.380
+2      ``s_axis_tvalid``, ``s_axis_tready``,                  134    154.524 to 173.676
+       ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tdest``
+3      ``m_axis_tvalid``, ``m_axis_tready``,                  68     173.820 to 183.468
+       ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``
+4      ``reg_req``, ``reg_write``, ``reg_addr``,              77     183.612 to 194.556
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+5      ``reg_clk``, ``reg_rst_n``                             2      194.700 to 194.844
+=====  =====================================================  =====  ===========================
 
-No logic of the engine is reset asynchronously, so neither reset has a path to
-a port that bypasses a clock edge. After a core reset the engine initializes
-its result memory and takes no beat until ``STATUS`` shows the result memory
-ready. Software must then send a map packet before the first query batch,
-because a batch taken without a valid map returns every result with found
-clear.
-
-Port budgets
-============
-
-The budgets of the ports are listed in the following table. Each counts from
-the mean clock arrival at the engine's port registers, and the minimum input
-and output delays are zero.
-
-===========================  =====  ============  ===============  ================
-ports                        mode   clock         input delay max  output delay max
-===========================  =====  ============  ===============  ================
-``s_axis_*``, ``m_axis_*``   func   clk           300 ps           300 ps
-``reg_*``                    func   reg_clk       2.5 ns           2.5 ns
-every timed port             shift  clk, reg_clk  3.0 ns           3.0 ns
-===========================  =====  ============  ===============  ================
-
-Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
-``rst_n`` and ``reg_rst_n`` are asynchronous inputs and have no budget.
-``scan_en`` and ``test_mode`` are constant in each mode.
-
-Pin placement
-=============
-
-The streams and the register port are placed on the south edge in the NoC
-bridge's pin order, which the top's pin script (flow/engine/pins.tcl) writes.
-The first layout places them as in the following table, on M5 at a pitch of
-0.144 um, each bus from bit 0 upwards. The order is frozen with the outline,
-which has not happened yet.
-
-=====  =====================================================  ====================
-order  pins                                                   x from the west (um)
-=====  =====================================================  ====================
-1      ``clk``, ``rst_n``                                     from 154.24
-2      ``s_axis_*`` (133 pins)
-3      ``m_axis_*`` (68 pins)
-4      ``reg_*`` request, address, data, acknowledge (77)
-5      ``reg_clk``, ``reg_rst_n``                             to 194.84
-=====  =====================================================  ====================
-
-The scan and test ports are placed on the north edge at a pitch of
-0.288 um.
+The north edge carries the 42 scan and test pins on M5 at a pitch of
+0.288 um, from ``scan_en`` at x = 168.636 um to ``scan_out[19]`` at
+x = 180.444 um, in the order ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``, each bus from bit 0 upwards.
 
 Power
 =====
 
-The top's power grid is on M8 and M9 and reaches each tile's M6 power pins.
-The chip's grid is planned to connect to the engine's supply and ground on
-M9. The static
-IR drop limit of 3% a rail covers the engine from its own M9 pins, shared
-between the top and the tiles as in the specification, section IR drop. The
-chip's drop to those pins must be budgeted apart from it.
+The engine has one supply ``VDD`` and one ground ``VSS``. Its abstract gives
+both as straps on M9, 1.6 um wide across the whole height of the block, 32 of
+``VDD`` and 33 of ``VSS``. Each rail's straps are 10.8 um apart, and the two
+rails alternate 5.4 um apart. The chip's grid must connect to these straps
+from above or on M9. The tile's supply and ground are M6 straps, which the
+top's grid reaches.
 
-Hand-off views
-==============
+The static IR drop limit of 3% a rail is shared between the levels, because
+their drops add. Each level's share, counted from its own power pins at the
+SS supply of 0.63 V, is given in the following table with the measured drop.
+The chip's own drop to the engine's M9 straps is not part of these shares and
+must be budgeted apart from them.
 
-The views that the engine hands to chip integration are listed in the
-following table. The tile's views are built by ``make tile``. The top's are
-planned and do not exist yet, because the top is not routed.
+=====  =====  =========  ==========================  ===
+level  share  drop (mV)  measured                    run
+=====  =====  =========  ==========================  ===
+tile   1.0%   6.3        0.69% VDD, 0.70% VSS        R20
+top    2.0%   12.6       1.03% VDD, 5.74% VSS        R22
+=====  =====  =========  ==========================  ===
 
-=========  ============================================================  =========
-view       contents                                                      built by
-=========  ============================================================  =========
-GDS        the tile, and the top merged with the tile                    tile only
-LEF        abstracts of the tile and the top                             tile only
-Liberty    timing models of the tile and the top at SS and FF            tile only
-netlist    final Verilog of the tile and the top                         tile only
-SPEF       parasitics of each level at each corner                       planned
-SDC        constraints of the top in the modes ``func`` and ``shift``    planned
-=========  ============================================================  =========
+The top's VSS figure misses its share. The miss lies on the bottom row's VSS
+rail at the south edge, under the pin band, where the grid has no straps
+(runs, record R22), and it stands open.
 
-The memories have typical timing views only, so every timing figure of the
-Liberty models rests on derated typical views and is an estimate. The final
-budget table of the tile ports, with the flat-measured delay of every instance,
-is handed over with the views.
+The power of the top with its four tiles in the sustained workload is
+314 mW at SS (R22). That figure and the drops are estimates, because the
+memories' power is taken as 3 mW for each 256x256 and 2048x39 macro and
+1.5 mW for every other macro.
+
+Clocks
+======
+
+The clocks are listed in the following table with their periods in both
+modes.
+
+=========  ===================================  ==========  ==========  ======================================
+clock      source                               func        shift       relation
+=========  ===================================  ==========  ==========  ======================================
+clk        SoC core clock                       740.7 ps    10 ns       streams and all logic but the
+                                                                        register port
+reg_clk    SoC control fabric                   5 ns        10 ns       asynchronous to ``clk``, register port
+                                                                        and scan chain 19 only
+=========  ===================================  ==========  ==========  ======================================
+
+Every crossing between the clocks is inside the register port, through its
+synchronizers. The insertion delay from each clock port to the registers is
+given in the following table. The engine's figures come from the views run,
+for a zero slew at the port and without OCV, and each Liberty view holds
+them as a table over the slew at the port. The ``clk`` figures of the engine
+include the tile's own tree. The tile's figures, from its ``clk`` pin, come
+from the final report of its flow (R20), with a ``BUFx4_ASAP7_75t_R``
+driving the pin, which reports SS and FF only.
+
+=====================  ===================  ===================  ===================
+clock                  SS (ps)              TT (ps)              FF (ps)
+=====================  ===================  ===================  ===================
+``clk``, engine        397.3 to 447.1       295.0 to 341.3       236.6 to 280.1
+``reg_clk``, engine    58.7 to 65.3         44.0 to 49.5         35.7 to 40.5
+``clk``, tile          149.9 to 192.8       not reported         88.3 to 117.1
+=====================  ===================  ===================  ===================
+
+The top's tree is balanced to the tile's insertion delay. The core skew across
+both levels, counted over every register clock pin of the top and the four
+tiles in the flat run, is 38.1 ps at SS and 37.3 ps at FF (R21), within the
+specification's 120 ps.
+
+Resets
+======
+
+Both resets are active low and can be asserted and released at any time. Each
+passes a two-flop synchronizer on its own clock, which synchronizes assertion
+and release, and no flip-flop of the engine has an asynchronous reset. The
+minimum lengths, derived in the specification, section Reset lengths, are
+given in the following table. They count edges of both clocks, so both clocks
+must run while a reset is asserted.
+
+=========  ===================  ==================================  ===================
+reset      clears               minimum length                      at nominal clocks
+=========  ===================  ==================================  ===================
+rst_n      every control flop   64 ``clk`` cycles and 5             47.4 ns
+           on ``clk``, in the   ``reg_clk`` cycles, whichever is
+           spine and the tiles  longer
+reg_rst_n  the ``reg_clk``      5 ``reg_clk`` cycles and 4 ``clk``  25 ns
+           side of the          cycles, whichever is longer
+           register port
+=========  ===================  ==================================  ===================
+
+After ``rst_n`` is released the engine initializes its result memory for
+2,048 ``clk`` cycles with ``s_axis_tready`` low. Software must then send a map
+packet before the first query batch, because a batch taken without a valid
+map returns every result with found clear. What the ports show around each
+reset is given in the interface, section Resets at the ports.
+
+Port budgets
+============
+
+The top's constraints set the delays outside the engine that are given in the
+following table. Each counts from the mean clock arrival at the engine's port
+registers. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a
+4 fF load.
+
+=============================  =====  =======  ==========  ==========  =================================
+ports                          mode   clock    input max   output max  other
+=============================  =====  =======  ==========  ==========  =================================
+``s_axis_*``, ``m_axis_*``     func   clk      300 ps      300 ps      minimum delays 0
+``reg_*``, ``reg_rst_n``       func   reg_clk  2.5 ns      2.5 ns      minimum delays 0
+``rst_n``                      both                                    at most 740.7 ps from the port
+                                                                       to its synchronizer, no hold
+                                                                       check
+``scan_in``, ``scan_out``      func                                    at most 7.0 ns inside, no hold
+                                                                       check
+``scan_en``, ``test_mode``     func                                    held at 0
+``s_axis_*``, ``m_axis_*``     shift  clk      3.0 ns      3.0 ns      minimum delays 0
+``reg_*``, ``reg_rst_n``       shift  reg_clk  3.0 ns      3.0 ns      minimum delays 0
+``scan_in``, ``scan_out``      shift  clk      3.0 ns      3.0 ns      bits 18 to 0, minimum delays 0
+``scan_in``, ``scan_out``      shift  reg_clk  3.0 ns      3.0 ns      bit 19, minimum delays 0
+``scan_en``                    shift  clk      3.0 ns                  at most 7.0 ns to the ``reg_clk``
+                                                                       chain
+``test_mode``                  shift                                   held at 1
+=============================  =====  =======  ==========  ==========  =================================
+
+In the mode ``shift`` only ``test_mode`` is held, so the tree of ``scan_en``
+is timed against the 10 ns test clock, with both the shift and the capture
+paths.
+
+The tile's ports are budgeted for all four instances at once. The maximum
+delay outside the tile is 444 ps in func and 6.0 ns in shift. The sign-off
+configuration and the budget table give a minimum of -10 ps in func and
+-40 ps in shift. The tile's own constraints keep the first minimum of -40 ps
+in func as well, because the tile is closed to that stricter value on purpose.
+In the flat run every tile port group keeps at least 58.0 ps of margin to its
+maximum and 16.4 ps to its minimum in every instance (R21). Every group is
+listed in the tile port budget table. The layout constraints bound the top's
+scan enable to 3 ns from its port, its share of the shift period, and it
+reaches the tiles' pins 576 to 1,009 ps after the port at SS (R21).
 
 Scan
 ====
 
-The engine has 20 scan chains, which are listed in the following table. Chains
-never mix clocks, so no lockup latch is needed.
+The engine has 20 scan chains, which are listed in the following table with
+their lengths in the final layout of R21. Chains never mix clocks, so no
+lockup latch is needed. The design has no clock gates.
 
-=================  ===========  ===========================================
-scan_in, scan_out  chains       contents
-=================  ===========  ===========================================
-bits 15:0          16           tile chains, tile t chain c at bit 4t + c
-bits 19:16         4            spine chains
-=================  ===========  ===========================================
+=======  ===========================  =======  ======================
+chains   contents                     clock    length (flops)
+=======  ===========================  =======  ======================
+0 to 15  tile t chain c at 4t + c     clk      2,533 each
+16       spine                        clk      6,467
+17, 18   spine                        clk      6,466 each
+19       register port                reg_clk  169
+=======  ===========================  =======  ======================
 
-Chains shift at 100 MHz in the mode ``shift``, with ``scan_en`` and
-``test_mode`` both held high. Clock gates take their test enable from
-``scan_en``. The chains are stitched in the layout flow, so the chain lengths
-are known only from its first run. A scan shift simulation through every chain
-of the final netlist is planned.
+The chains shift at 100 MHz in the mode ``shift``, with ``test_mode`` and
+``scan_en`` both at 1. The top only passes ``test_mode`` on to the tiles,
+which read it nowhere, so it has no arc in the Liberty views. The kit's scan flop has an inverted output
+only, so a chain of odd length inverts the data it shifts.
+
+The scan shift simulation of the own checks (``make scan-shift-engine``)
+through every chain of R21's final layout, with each tile simulated from its
+own final netlist, passed in 10,296 shift cycles in a fresh-clone CI run at
+commit 51a216f. It found every scan flop of both levels on exactly one chain
+(10,132 in each tile and 19,568 in the spine). The simulation accepts either polarity at a
+chain's output, so it does not check the inversion.
+
+Hand-off views
+==============
+
+``make views`` builds the views of both levels from their final databases into
+``build/views/ann_tile`` and ``build/views/ann_engine``. They are listed in
+the following table.
+
+===============================  ==========================================================
+file                             contents
+===============================  ==========================================================
+``LEVEL.gds``                    layout, the top's with the tile's layout merged in
+``LEVEL.lef``                    abstract with pins, supply straps and obstructions
+``LEVEL_SS.lib``, ``_TT``,       timing model at each corner, one corner a session, from
+``_FF``                          constraints without a driving cell
+``LEVEL.v``                      final Verilog netlist
+``LEVEL_SS.spef``, ``_TT``,      parasitics at each corner
+``_FF``
+``LEVEL_func.sdc``,              each mode's constraints, written out at SS on the final
+``LEVEL_shift.sdc``              parasitics
+===============================  ==========================================================
+
+The kit's extraction rules hold one process corner, so the three SPEF files of
+a level hold the same extraction. The top's views read the tile's views of
+the same folder, so both levels must come from one build. Either final
+database can be taken from a copy of a finished build, which is then read
+as it stands and never rebuilt, for example:
+
+.. code-block:: sh
+
+   make views ENGINE_FINAL_DIR=/path/to/final TILE_FINAL_DIR=/path/to/eco VIEWS=build/views
+
+``make check-views`` then checks the views once. It compares every Liberty
+view's pins, directions and arcs with the ports of the netlist, and the clock
+of each arc with the port's domain. It compares each abstract's pins with the
+netlist and its size with the frozen outline, checks the top's south edge
+against the specification's pin order, layer and pitch, and compares the
+tile's abstract with its GDS (die area, pin names and layers). ``make
+check-views-bad`` runs it on a broken copy and must see it fail. On the views
+run both passed::
+
+    check_views: 0 misses, 6 notes, PASS
+    check_views failed on every break, as it must
+
+The six notes say that ``test_mode`` has no arc in either level's view at any
+corner.
+
+Estimates
+=========
+
+The memories have typical timing and power views only. Sign-off derates their
+timing by 10%, and every figure that rests on them is an estimate. That covers
+the setup and hold slack of paths into and out of the memories at both
+levels, and the power and IR drop figures of section Power.
+
+No arc of the Liberty views passes through a memory. In the views run no
+port of the top reached a memory without a register between, at any corner.
+The same search, run once by hand on the tile, found none there either. Every
+Liberty view still carries a line in its head that marks arcs through a
+memory as estimates, because a later layout could add one.

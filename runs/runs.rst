@@ -35,10 +35,15 @@ R14    both        0568fe1   flat timing       +3.0    0       +9.2    n/a      
 R16    ann_engine  05b7718   sign-off          -2.7    -12.8   n/a     0         fail   84,766.2
 R17    ann_tile    d558731   sign-off          +2.9    0       +2.7    0         0      7,459.1
 R18    ann_engine  6986a3d   sign-off          -12.1   -20.6   +8.8    0         0      84,766.2
+R19    ann_engine  8e9c09b   final report      -12.6   -22.0   +8.8    0         0      84,766.2
+R20    ann_tile    f9c44d7   sign-off          +2.2    0       +2.3    0         0      7,459.1
+R21    ann_engine  13a7d8b   final report      +19.3   0       +9.2    0         0      84,753.4
+R22    ann_engine  e235a8c   sign-off          +21.1   0       +9.3    0         0      84,753.4
 =====  ==========  ========  ================  ======  ======  ======  ========  =====  ========
 
 Slack before a built clock tree is with ideal clocks. The overflow column
-counts global-route edges over their real capacity.
+counts global-route edges over their real capacity. R19 is the flow's final
+report with OpenRCX parasitics on the layout of R18.
 
 Records
 =======
@@ -585,6 +590,13 @@ power (SS)                       40.28 mW    40.27 mW
 The tile's constraints keep the first minimum port budget of -40 ps,
 stricter than the -10 ps of its sign-off configuration, on purpose.
 
+The tile was later built again from placement at the same thread count,
+which gave the same DEF to the byte, and a second whole run compared its
+figures with the record (15.4 minutes)::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS ann_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 R21 Top re-close with the registered pick and the result-memory plan
 --------------------------------------------------------------------
 
@@ -635,3 +647,49 @@ session in 1 minute::
 The scan enable reaches the tiles' pins 576 to 1,009 ps after the port at
 SS, against the 3 ns that the tile's shift budget leaves. The budget table
 of doc/budget_table.rst was generated again from this run.
+
+R22 Whole sign-off run of the top after the re-close
+----------------------------------------------------
+
+The sign-off command ran whole on the layout of R21, with the tile of R20,
+and wrote its figures to runs/signoff.csv. A first attempt stopped early on
+an unlisted crossing: with the scan enable free in shift, the capture path
+from ``rst_n`` into the core reset's synchronizer is searched in shift too.
+It is now listed for shift as well (commit e235a8c), and the run was
+started again. Its verdict lines were::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  ir           1 of 2 items passed
+          fail drop/VSS: 5.7425 % (at most 2), 36.2 mV at clkbuf_6_5__f_clk (198.666, 0)
+
+Setup, hold, DRC, LVS, gate-level simulation, crossings, equivalence,
+mutants, coverage and the benches pass. The flow's final report and the
+command agree within 2 ps, as R19 predicted. The figures are given in the
+following table.
+
+========================  ===============  ===============
+figure                    R18              R22
+========================  ===============  ===============
+setup slack at SS         -12.1 ps         +21.1 ps
+flow's final report, SS   -2.1 ps          +19.3 ps
+hold slack at FF          +8.8 ps          +9.3 ps
+static IR drop            1.01% VDD,       1.03% VDD,
+                          1.08% VSS        5.74% VSS
+power (workload, SS)      313.5 mW         314 mW
+router violations         0                0
+========================  ===============  ===============
+
+The IR check fails on VSS. Every node above the 2% limit, 329 of them, lies
+on the VSS rail of the bottom row at the south edge, between x = 149 and
+199 um, under the band of the south pins, where the grid has no straps. The
+drop grows evenly along the rail from its fed west end, 2.4 mV at x = 149 um,
+to 36.2 mV at its east end, where the clock tree's buffer
+``clkbuf_6_5__f_clk`` and two repair buffers were placed in this build. The
+rail therefore carries their current along 50 um of M1. In R18 no such cell
+stood there. The miss is listed in signoff/pending. Either rows under the
+pin band must be kept free of cells that draw current, or the grid must
+reach them; neither was done in this run, so the top is not signed off.
