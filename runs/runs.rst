@@ -652,7 +652,7 @@ R22 Whole sign-off run of the top after the re-close
 ----------------------------------------------------
 
 The sign-off command ran whole on the layout of R21, with the tile of R20,
-and wrote its figures to runs/signoff.csv. A first attempt stopped early on
+and wrote its figures to runs/signoff.csv in 106 minutes. A first attempt was stopped on
 an unlisted crossing: with the scan enable free in shift, the capture path
 from ``rst_n`` into the core reset's synchronizer is searched in shift too.
 It is now listed for shift as well (commit e235a8c), and the run was
@@ -665,6 +665,9 @@ started again. Its verdict lines were::
     PASS  lvs          7 of 7 items passed
     FAIL  ir           1 of 2 items passed
           fail drop/VSS: 5.7425 % (at most 2), 36.2 mV at clkbuf_6_5__f_clk (198.666, 0)
+    PASS  clocks       16 of 16 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF FAIL ann_engine (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup, hold, DRC, LVS, gate-level simulation, crossings, equivalence,
 mutants, coverage and the benches pass. The flow's final report and the
