@@ -234,6 +234,80 @@ foreach inst [concat $map_banks $bin_banks $results] {
 # ================================================================== ports
 source [file join [file dirname [info script]] pins.tcl]
 
+# ======================================================== pin band rows
+# The supply straps on the pin layer stop short of the pins, so under a pin
+# band the rail at the die edge gets no via. Cells of the edge row there
+# drew their current along up to 50 um of M1 rail, fed from one end only
+# (5.74% drop on VSS at the south band). The edge row is therefore cut under
+# each band, from one strap pitch before its first pin to one strap pitch
+# after its last, so that every row end left is fed by a strap.
+proc pin_band {edge} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set west ""
+    set east ""
+    foreach term [$block getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {($edge eq "south" && [$box yMin] <= [$die yMin])
+                    || ($edge eq "north" && [$box yMax] >= [$die yMax])} {
+                    set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+                    set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
+                }
+            }
+        }
+    }
+    if {$west eq ""} {
+        error "floorplan: no pins on the $edge edge"
+    }
+    return [list $west $east]
+}
+
+# Cuts the rows along one edge between west and east, in whole sites. A
+# part shorter than the least row length is left out.
+proc cut_edge_rows {edge west east least_sites} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {!(($edge eq "south" && [$box yMin] == [$die yMin])
+              || ($edge eq "north" && [$box yMax] == [$die yMax]))} {
+            continue
+        }
+        if {[$box xMax] <= $west || [$box xMin] >= $east} {
+            continue
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        set step [$row getSpacing]
+        lassign [$row getOrigin] x0 y0
+        set orient [$row getOrient]
+        set sites [$row getSiteCount]
+        odb::dbRow_destroy $row
+        set west_sites [expr {max(0, ($west - $x0) / $step)}]
+        set east_first [expr {min($sites, ($east - $x0 + $step - 1) / $step)}]
+        if {$west_sites >= $least_sites} {
+            odb::dbRow_create $block ${name}_w $site $x0 $y0 $orient HORIZONTAL $west_sites $step
+        }
+        if {$sites - $east_first >= $least_sites} {
+            odb::dbRow_create $block ${name}_e $site [expr {$x0 + $east_first * $step}] $y0 \
+                $orient HORIZONTAL [expr {$sites - $east_first}] $step
+        }
+        incr cut
+    }
+    if {$cut == 0} {
+        error "floorplan: no $edge edge row lies under the pin band"
+    }
+    puts [format "floorplan: %s edge row cut from %.3f to %.3f um" $edge [microns $west] [microns $east]]
+}
+
+set strap_pitch [expr {round($m5_pitch * $dbu)}]
+foreach edge {south north} {
+    lassign [pin_band $edge] west east
+    cut_edge_rows $edge [expr {$west - $strap_pitch}] [expr {$east + $strap_pitch}] $least_row_sites
+}
+
 # =========================================================== link strips
 # Each link's register slice stays between its tile's pin edge and the
 # outer macro column, beside that link's pins. The boundaries between two

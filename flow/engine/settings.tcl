@@ -28,6 +28,9 @@ set column_gap        2.0
 set tile_gap          9.6
 set macro_gap         1.08
 set macro_halo        2.0
+# Shortest row part that the pin band cut leaves, in sites: room for the
+# end caps and a few cells.
+set least_row_sites   20
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
