@@ -18,10 +18,9 @@ scan and test ports on its north edge. Its function, floorplan and derived
 sizes are given in the Shenyangite-ANN engine specification, and what is seen
 at its ports in the Shenyangite-ANN engine interface.
 
-The tile is signed off (R20). The top's last whole sign-off run (R22) fails
-on static IR drop on VSS only, on the bottom row's rail under the south pin
-band, so the design is not signed off. The views described here come from the layouts of R21 (top) and
-R20 (tile).
+Both levels are signed off: the tile gives SIGNOFF PASS on its whole run
+(R20), and the top on its whole run (R24). The views described here come
+from the layouts of R23 (top) and R20 (tile).
 
 Unless a run is named, a figure in these notes comes from the views run, which
 is ``make views`` on those two layouts (section Hand-off views).
@@ -82,15 +81,14 @@ must be budgeted apart from them.
 level  share  drop (mV)  measured                    run
 =====  =====  =========  ==========================  ===
 tile   1.0%   6.3        0.69% VDD, 0.70% VSS        R20
-top    2.0%   12.6       1.03% VDD, 5.74% VSS        R22
+top    2.0%   12.6       1.08% VDD, 1.15% VSS        R24
 =====  =====  =========  ==========================  ===
 
-The top's VSS figure misses its share. The miss lies on the bottom row's VSS
-rail at the south edge, under the pin band, where the grid has no straps
-(runs, record R22), and it stands open.
+The grid's M5 straps stop short of the pins, so the edge rows under the
+south and north pin bands are cut and hold no cells (runs, record R23).
 
 The power of the top with its four tiles in the sustained workload is
-314 mW at SS (R22). That figure and the drops are estimates, because the
+314 mW at SS (R24). That figure and the drops are estimates, because the
 memories' power is taken as 3 mW for each 256x256 and 2048x39 macro and
 1.5 mW for every other macro.
 
@@ -121,14 +119,14 @@ driving the pin, which reports SS and FF only.
 =====================  ===================  ===================  ===================
 clock                  SS (ps)              TT (ps)              FF (ps)
 =====================  ===================  ===================  ===================
-``clk``, engine        397.3 to 447.1       295.0 to 341.3       236.6 to 280.1
-``reg_clk``, engine    58.7 to 65.3         44.0 to 49.5         35.7 to 40.5
+``clk``, engine        382.5 to 427.7       287.0 to 326.7       232.1 to 270.2
+``reg_clk``, engine    60.0 to 65.0         45.0 to 49.0         36.4 to 39.9
 ``clk``, tile          149.9 to 192.8       not reported         88.3 to 117.1
 =====================  ===================  ===================  ===================
 
 The top's tree is balanced to the tile's insertion delay. The core skew across
 both levels, counted over every register clock pin of the top and the four
-tiles in the flat run, is 38.1 ps at SS and 37.3 ps at FF (R21), within the
+tiles in the flat run, is 32.3 ps at SS and 31.3 ps at FF (R23), within the
 specification's 120 ps.
 
 Resets
@@ -195,17 +193,17 @@ delay outside the tile is 444 ps in func and 6.0 ns in shift. The sign-off
 configuration and the budget table give a minimum of -10 ps in func and
 -40 ps in shift. The tile's own constraints keep the first minimum of -40 ps
 in func as well, because the tile is closed to that stricter value on purpose.
-In the flat run every tile port group keeps at least 58.0 ps of margin to its
-maximum and 16.4 ps to its minimum in every instance (R21). Every group is
+In the flat run every tile port group keeps at least 60.2 ps of margin to its
+maximum and 25.6 ps to its minimum in every instance (R23). Every group is
 listed in the tile port budget table. The layout constraints bound the top's
 scan enable to 3 ns from its port, its share of the shift period, and it
-reaches the tiles' pins 576 to 1,009 ps after the port at SS (R21).
+reaches the tiles' pins 566 to 1,005 ps after the port at SS (R23).
 
 Scan
 ====
 
 The engine has 20 scan chains, which are listed in the following table with
-their lengths in the final layout of R21. Chains never mix clocks, so no
+their lengths in the final layout of R23. Chains never mix clocks, so no
 lockup latch is needed. The design has no clock gates.
 
 =======  ===========================  =======  ======================
@@ -223,9 +221,9 @@ which read it nowhere, so it has no arc in the Liberty views. The kit's scan flo
 only, so a chain of odd length inverts the data it shifts.
 
 The scan shift simulation of the own checks (``make scan-shift-engine``)
-through every chain of R21's final layout, with each tile simulated from its
-own final netlist, passed in 10,296 shift cycles in a fresh-clone CI run at
-commit 51a216f. It found every scan flop of both levels on exactly one chain
+through every chain of R23's final layout, with each tile simulated from its
+own final netlist, passed in 10,296 shift cycles (``make own-checks`` on the
+build of R23). It found every scan flop of both levels on exactly one chain
 (10,132 in each tile and 19,568 in the spine). The simulation accepts either polarity at a
 chain's output, so it does not check the inversion.
 

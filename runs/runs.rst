@@ -696,3 +696,107 @@ rail therefore carries their current along 50 um of M1. In R18 no such cell
 stood there. The miss is listed in signoff/pending. Either rows under the
 pin band must be kept free of cells that draw current, or the grid must
 reach them; neither was done in this run, so the top is not signed off.
+
+R23 Top with the edge rows cut under the pin bands
+--------------------------------------------------
+
+The grid's M5 straps stop short of the pins on the south and north edges,
+and the grid builder drops a strap's via to a rail that lies under the
+pins' keep-out. In the layout of R21, the VSS straps under the south band
+began at y = 0.517 um, above the bottom row's VSS rail at y = 0, while the
+VDD straps began at 0.247 um and reached the VDD rail at 0.27 um. So the
+bottom row's VSS rail had no via between x = 151.5 and 200 um, which is the
+miss of R22. Under the north band, two VSS straps (x = 173.1 and 178.5 um)
+ended at y = 424.0 um, below the top row's VSS rail at 424.44 um. Off the
+south stretch, every node of R22 stayed within 6.0 mV on VSS (0.95%) and
+6.4 mV on VDD (1.03%).
+
+The floorplan now cuts the edge row under each pin band. The cut runs from
+one strap pitch (5.4 um) before the band's first pin to one strap pitch
+after its last (commit 5d45f05). That is 148.824 to 200.256 um at the south
+edge and 163.224 to 185.856 um at the north edge. No cell then hangs on an
+unfed stretch of rail. The top was built again from the floorplan with the
+tile of R20, in 18 minutes at 4 threads, and its figures are given in the
+following table.
+
+=======================  ============  ============
+figure                   R21           R23
+=======================  ============  ============
+setup WNS at SS, placed  +2.9 ps       +24.6 ps
+setup WNS at SS, routed  +0.1 ps       +8.1 ps
+setup WNS at SS, final   +19.3 ps      +17.3 ps
+hold WNS at FF, final    +9.2 ps       +9.8 ps
+cells after placement    111,255       116,038
+router violations        0             0
+=======================  ============  ============
+
+The final figures come from OpenRCX. No cell stands on the bottom row
+between 148.824 and 200.256 um or on the top row between 163.224 and
+185.856 um. Global placement came out differently. The first repair on
+placed cells then buffered 1,288 nets with 3,249 buffers, against 979 nets
+and 2,371 buffers in R21, and the layout has about 3,500 more buffers than
+R21's. The other checks on this layout passed as follows:
+
+- ``make flat-timing``, 1 minute::
+
+      flat: SS func setup 8.0 ps (0 failing), hold 26.5 ps (0 failing), clk skew 32.3 ps, tile port margin 60.2 ps (latest)
+      flat: SS shift setup 252.1 ps (0 failing), hold 26.5 ps (0 failing), clk skew 32.3 ps, tile port margin 1842.3 ps (latest)
+      flat: FF func setup 176.4 ps (0 failing), hold 9.9 ps (0 failing), clk skew 31.3 ps, tile port margin 25.6 ps (earliest)
+      flat: FF shift setup 507.5 ps (0 failing), hold 9.9 ps (0 failing), clk skew 31.3 ps, tile port margin 55.6 ps (earliest)
+
+  The budget table was generated again from it (commit a34a5bd). The scan
+  enable reaches the tiles' pins 566 to 1,005 ps after the port at SS.
+- ``make check-views``, 2 minutes: 0 misses and 6 notes, with the south
+  edge's 283 pins from x = 154.224 to 194.832 um in the frozen order.
+- ``make own-checks``, 2 minutes: the scan shift through all 20 chains
+  passed in 10,296 shift cycles, with the same chain lengths as R21. The
+  four-state reset check passed at both levels, and the SLVT share is 0%.
+- The early sign-off run on the placed DEF, as CI runs it, gave
+  SIGNOFF PARTIAL with 5 passed, taps judged on all 116,038 cells.
+
+A clean clone of commit a34a5bd built ``make tile engine`` in 26 minutes.
+The final DEF of its top equals the DEF of this build byte for byte.
+
+R24 Whole sign-off run of the top with the cut rows
+---------------------------------------------------
+
+The sign-off command ran whole on the layout of R23, with the tile of R20,
+and wrote its figures to runs/signoff.csv (``--record``) in 127 minutes. A
+fresh-clone CI run at commit a34a5bd ran beside it and passed 22 of 22
+steps. The sign-off run's verdict lines were::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS ann_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are given in the following table, against those of R22.
+
+========================  ===============  ===============
+figure                    R22              R24
+========================  ===============  ===============
+setup slack at SS         +21.1 ps         +17.2 ps
+flow's final report, SS   +19.3 ps         +17.3 ps
+hold slack at FF          +9.3 ps          +9.9 ps
+static IR drop            1.03% VDD,       1.08% VDD,
+                          5.74% VSS        1.15% VSS
+power (workload, SS)      313.7 mW         314.4 mW
+cell area                 16,732 um2       17,276 um2
+wire length               1.671 m          1.778 m
+router violations         0                0
+========================  ===============  ===============
+
+The top gives SIGNOFF PASS, and the tile gave it in R20, so both levels are
+signed off. The IR row is gone from signoff/pending, which is now empty.
+The cell area and the wire length moved by more than the record check's 2%
+(R23 explains the extra buffers), so this run wrote a new record. As the
+notes of the run say, the DRC deck ran on 301 of the die's 1,505 windows,
+and the memories' power and timing views are typical only, so power, IR
+drop and the paths through the memories are estimates.
