@@ -305,5 +305,6 @@ c16aee1.
        repaired both.
      - layout of the top, run R21 (+19.3 ps of setup at SS on OpenRCX
        parasitics); whole sign-off run R22 (+21.1 ps at SS, +9.3 ps of hold
-       at FF)
+       at FF); rebuilt with the edge rows cut, whole sign-off run R24
+       (+17.2 ps at SS, +9.9 ps of hold at FF, SIGNOFF PASS)
      - passed

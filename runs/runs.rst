@@ -39,11 +39,15 @@ R19    ann_engine  8e9c09b   final report      -12.6   -22.0   +8.8    0        
 R20    ann_tile    f9c44d7   sign-off          +2.2    0       +2.3    0         0      7,459.1
 R21    ann_engine  13a7d8b   final report      +19.3   0       +9.2    0         0      84,753.4
 R22    ann_engine  e235a8c   sign-off          +21.1   0       +9.3    0         0      84,753.4
+R23    ann_engine  5d45f05   final report      +17.3   0       +9.8    0         0      84,753.4
+R24    ann_engine  5d45f05   sign-off          +17.2   0       +9.9    0         0      84,753.4
+R25    both        4200926   release           +17.2   0       +9.9    0         0      n/a
 =====  ==========  ========  ================  ======  ======  ======  ========  =====  ========
 
 Slack before a built clock tree is with ideal clocks. The overflow column
 counts global-route edges over their real capacity. R19 is the flow's final
-report with OpenRCX parasitics on the layout of R18.
+report with OpenRCX parasitics on the layout of R18. R25 gives the top's figures;
+the tile's are those of R20.
 
 Records
 =======
@@ -800,3 +804,37 @@ The cell area and the wire length moved by more than the record check's 2%
 notes of the run say, the DRC deck ran on 301 of the die's 1,505 windows,
 and the memories' power and timing views are typical only, so power, IR
 drop and the paths through the memories are estimates.
+
+R25 Release 1.0
+---------------
+
+Release 1.0 is commit 4200926. It was cut by ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone. The clone was made at commit
+a34a5bd, and ``make tile engine`` built both levels in it from committed
+files in 26 minutes (R23). It was then fast-forwarded to 4200926, which
+changes only runs/, doc/ and README.rst. So ``make signoff`` found every
+stage up to date, and it ran both release runs and the own checks on that
+build. The release runs compare every figure with runs/signoff.csv and allow
+no open item. Their verdict lines were::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS ann_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS ann_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's release run took 103 minutes. The lock check had nothing to
+compare in the clone, since the locked limits lie outside the repository.
+The release run of the tile in the working build, which has the lock beside
+it, gave SIGNOFF PASS with 29 passed, the lock check among them, and
+record 15 of 15, in 17 minutes. Every figure of both release runs equals
+runs/signoff.csv. The own checks that ``make signoff`` runs after them all
+passed in the same run:
+
+- both floorplan checks;
+- the scan shift at both levels (20 chains of the top in 10,296 shift
+  cycles), the four-state reset check and the SLVT share (0%);
+- the flat run in func and shift at SS and FF, with the figures of R23;
+- equivalence of both levels (EQUIVALENT);
+- the check of the hand-off views (0 misses, 6 notes).
+
+``make signoff`` took 124 minutes in all and exited with status 0.
