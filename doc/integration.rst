@@ -18,9 +18,9 @@ scan and test ports on its north edge. Its function, floorplan and derived
 sizes are given in the Shenyangite-ANN engine specification, and what is seen
 at its ports in the Shenyangite-ANN engine interface.
 
-Release 1.1 adds clock gates at both levels (section Clocks). Its tile
-gives SIGNOFF PASS on its whole run (R30), and its top on its whole run
-(R31). The views described here come from the layouts of R29, and release
+Release 1.1 is commit 8d7924e. It adds clock gates at both levels (section
+Clocks). Its tile gives SIGNOFF PASS on its whole run (R30), its top on its
+whole run (R31), and both on the release runs of R32. The views described here come from the layouts of R29, and release
 1.0's figures are named with their runs where they are kept for comparison.
 
 Unless a run is named, a figure in these notes comes from the views run, which
