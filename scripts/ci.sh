@@ -11,6 +11,21 @@ mkdir -p build/ci
 results=build/ci/results
 : > "$results"
 
+# A short reason ahead of a failed step's tail: the first error lines of
+# its log and of the stage logs that it names, and the free space left.
+reason() {
+    local log=$1
+    local stage_logs
+    grep -m 5 -i -E "error|no space|killed|cannot|miss" "$log" | cut -c1-200 | sed 's/^/reason: /'
+    stage_logs=$(grep -o -E "build/[A-Za-z0-9_./-]+\.log" "$log" | sort -u | head -10)
+    for stage_log in $stage_logs; do
+        if [ ! -s "$stage_log" ]; then
+            echo "reason: $stage_log is missing or empty"
+        fi
+    done
+    df -Pk build/ | awk 'NR == 2 {printf "reason: %d GB free under build/\n", $4 / 1048576}'
+}
+
 step() {
     local name=$1
     shift
@@ -23,7 +38,8 @@ step() {
     else
         echo "FAIL $name" >> "$results"
         echo "FAIL $name ($((SECONDS - start)) s)"
-        tail -25 "$log"
+        reason "$log"
+        tail -15 "$log"
     fi
     grep -h "^SIGNOFF \|^figures:\|^PASS \|^FAIL \|^        fail\|^placed:" "$log" | head -30 || true
 }
@@ -63,6 +79,10 @@ signoff_step() {
         *) echo "verdict $verdict"; return 1 ;;
     esac
 }
+
+# free space first: a full disk stops the top's last stage without a log
+step disk_space scripts/disk_space.sh build 10
+step disk_space_fails tests/cases/disk_space_bad.sh build/ci/disk_space_bad
 
 # sources, side by side with the tile's layout
 background tile_function signoff_step tile_function signoff/ann_tile.toml --only lock,design,bench,coverage,mutants
