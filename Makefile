@@ -164,9 +164,9 @@ clean-tile:
 	rm -rf $(TILE)
 
 # ============================================================ cell models
-# The RTL instantiates the kit's clock gate, which simulation of the RTL
-# takes from a model of its own.
-KIT_CELL_MODELS := sim/ICGx2_ASAP7_75t_L.sv
+# The RTL instantiates the kit's clock gate and tie cells, which simulation
+# of the RTL takes from models of its own.
+KIT_CELL_MODELS := sim/ICGx2_ASAP7_75t_L.sv sim/TIEHIx1_ASAP7_75t_R.sv sim/TIELOx1_ASAP7_75t_R.sv
 
 # =================================================================== lint
 LINT         := verilator --lint-only -Wall scripts/lint.vlt $(KIT_CELL_MODELS)

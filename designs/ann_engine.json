@@ -38,6 +38,7 @@
     "rtl/spine/reg_port_core.sv",
     "rtl/spine/reg_port_host.sv",
     "rtl/spine/reg_slice.sv",
+    "rtl/spine/revision_bit.sv",
     "rtl/spine/scheduler.sv",
     "rtl/spine/spine_back.sv",
     "rtl/spine/spine_front.sv",

@@ -60,6 +60,22 @@ module ann_engine (
     end
 
     // ----------------------------------------------------------------------
+    // revision field
+    // ----------------------------------------------------------------------
+
+    // ID bits 7:0, changed in metal only. The pairs stand at the top level
+    // so that their cells are named rev_* in the layout.
+    localparam logic [7:0] REVISION = 8'h01;
+
+    logic [7:0] revision;
+
+    for (genvar b = 0; b < 8; b++) begin : rev_bit
+        revision_bit #(.VALUE(REVISION[b])) u_pair (
+            .value (revision[b])
+        );
+    end
+
+    // ----------------------------------------------------------------------
     // spine
     // ----------------------------------------------------------------------
 
@@ -158,6 +174,7 @@ module ann_engine (
         .scan_en            (scan_en),
         .reg_clk            (reg_clk),
         .reg_rst_n          (reg_rst_n),
+        .revision           (revision),
         .m_axis_tvalid      (m_axis_tvalid),
         .m_axis_tready      (m_axis_tready),
         .m_axis_tdata       (m_axis_tdata),

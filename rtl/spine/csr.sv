@@ -7,6 +7,7 @@ module csr #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic [7:0]  revision,
 
     // access from the register port
     input  logic        write_en,
@@ -48,7 +49,8 @@ module csr #(
     localparam logic [9:0] ADDR_ROUNDS      = 10'h00c;
     localparam logic [9:0] ADDR_DROPPED     = 10'h00d;
 
-    localparam logic [31:0] ENGINE_ID = 32'h414e_4e01;
+    // bits 7:0 come from the revision pairs at the top
+    localparam logic [23:0] ENGINE_ID = 24'h414e_4e;
 
     logic [31:0] scratch;
     logic [31:0] batches_in;
@@ -134,7 +136,7 @@ module csr #(
             rdata = {14'd0, node_held};
         end else begin
             case (addr)
-                ADDR_ID:          rdata = ENGINE_ID;
+                ADDR_ID:          rdata = {ENGINE_ID, revision};
                 ADDR_STATUS:      rdata = {26'd0, draining, searching, binning, map_loading, init_done, map_valid};
                 ADDR_CONFIG:      rdata = {20'd0, 4'(ann_pkg::TILES), 8'(QUERY_SLOTS)};
                 ADDR_SCRATCH:     rdata = scratch;

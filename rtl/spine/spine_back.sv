@@ -10,6 +10,7 @@ module spine_back #(
     input  logic                scan_en,
     input  logic                reg_clk,
     input  logic                reg_rst_n,
+    input  logic [7:0]          revision,
 
     // output stream
     output logic                m_axis_tvalid,
@@ -163,6 +164,7 @@ module spine_back #(
     csr #(.QUERY_SLOTS(QUERY_SLOTS)) u_csr (
         .clk           (clk),
         .rst           (rst),
+        .revision      (revision),
         .write_en      (csr_write_en),
         .addr          (csr_addr),
         .wdata         (csr_wdata),
