@@ -227,8 +227,10 @@ foreach {line name} $listed {
     if {$net eq "" || $net eq "NULL"} {
         continue
     }
+    # The report escapes brackets in names, so the pin is compared by the
+    # name that the network gives it.
     set others [lsearch -all -inline -not -exact \
-        [lmap other [get_pins -of_objects $net] {get_full_name $other}] $name]
+        [lmap other [get_pins -of_objects $net] {get_full_name $other}] [get_full_name $pin]]
     if {[llength $others] || [llength [get_ports -quiet -of_objects $net]]} {
         lappend loaded $name
     }
@@ -276,10 +278,11 @@ proc clock_arrival {clock pin} {
     list $early $late
 }
 
-puts $report "\n== clock arrival at register clock pins, midway between early and late (ps)"
-puts $report [format "%-7s %-8s %9s %9s %9s %9s" clock level registers earliest latest mean]
+puts $report "\n== clock arrival at register and memory clock pins, midway between early and late (ps)"
+puts $report [format "%-7s %-12s %9s %9s %9s %9s" clock level sinks earliest latest mean]
 set tile_mean {}
 set counted 0
+set memory_sinks 0
 foreach clock {clk reg_clk} {
     set levels {}
     set early {}
@@ -288,9 +291,7 @@ foreach clock {clk reg_clk} {
     set latest {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         incr counted
-        if {[get_property [get_property $pin instance] is_memory]} {
-            continue
-        }
+        set memory [get_property [get_property $pin instance] is_memory]
         set name [get_full_name $pin]
         lassign [clock_arrival $clock $pin] early_edge late_edge
         set time [expr {($early_edge + $late_edge) / 2.0}]
@@ -302,6 +303,12 @@ foreach clock {clk reg_clk} {
         }
         set level top
         regexp {^(u_tile[0-9]+)/} $name -> level
+        if {$memory} {
+            append level " mem"
+            if {$clock eq "clk"} {
+                incr memory_sinks
+            }
+        }
         dict lappend levels $level $time
         if {$early eq "" || $time < [lindex $early 1]} {
             set early [list $name $time]
@@ -316,9 +323,9 @@ foreach clock {clk reg_clk} {
     foreach level [lsort [dict keys $levels]] {
         set times [dict get $levels $level]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        puts $report [format "%-7s %-8s %9d %9.1f %9.1f %9.1f" $clock $level [llength $times] \
+        puts $report [format "%-7s %-12s %9d %9.1f %9.1f %9.1f" $clock $level [llength $times] \
             [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
-        if {$clock eq "clk"} {
+        if {$clock eq "clk" && ![string match "* mem" $level]} {
             dict set tile_mean $level $mean
         }
     }
@@ -342,12 +349,26 @@ foreach tile $tiles {
         error "no clk registers in $tile"
     }
 }
-set registers [llength [all_registers -clock_pins]]
+set memories [llength [get_cells -hierarchical -filter "is_memory == 1" *]]
+if {$memory_sinks != $memories || $memories == 0} {
+    error "$memory_sinks memory clock pins counted in the clk skew, of $memories memories"
+}
+# Spare flops have their clock tied low and are left out by name.
+set registers 0
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+    if {[regexp {(^|/)spare_[0-9]+_dff[01]/CLK$} [get_full_name $pin]]} {
+        incr spare_flops
+    } else {
+        incr registers
+    }
+}
+puts $report [format "spare flops, unclocked and not counted: %d" $spare_flops]
 if {$counted != $registers} {
     error "[expr {$registers - $counted}] of $registers register clock pins not on a rising clk or reg_clk edge"
 }
 
-puts $report "\nmemory clock pins, not counted in the skew (ps)"
+puts $report "\nmemory clock pins, counted in the skew above (ps)"
 foreach cell [get_cells -hierarchical -filter "is_memory == 1" *] {
     lassign [clock_arrival clk [get_pins [get_full_name $cell]/clk]] early_edge late_edge
     puts $report [format "memory  %-50s %-17s %9.1f" [get_full_name $cell] [get_property $cell ref_name] \

@@ -1,9 +1,10 @@
 # ==========================================================================
-# own_checks.mk : scan shift, reset X and SLVT share checks
+# own_checks.mk : scan shift, reset X, SLVT share and spare checks
 # ==========================================================================
 
 .PHONY: own-checks own-checks-bad scan-shift-tile scan-shift-engine \
-        reset-xcheck slvt-share scan-shift-bad reset-xcheck-bad slvt-share-bad
+        reset-xcheck slvt-share scan-shift-bad reset-xcheck-bad slvt-share-bad \
+        spare-cover spare-cover-bad
 
 OWN          := $(BUILD)/own_checks
 KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
@@ -20,7 +21,7 @@ OWN_ENGINE_DEF   := $(ENGINE_FINAL).def
 TILE_MODELS   := $(foreach macro,$(TILE_MACROS),model/sram/$(macro).sv)
 ENGINE_MODELS := $(sort $(wildcard model/sram/*.sv))
 
-own-checks: scan-shift-tile scan-shift-engine reset-xcheck slvt-share
+own-checks: scan-shift-tile scan-shift-engine reset-xcheck slvt-share spare-cover
 
 # ============================================================ scan shift
 scan_shift = SIM_RUN="$(SIM_RUN)" KIT_MODELS=$(KIT_MODELS) scripts/scan_shift.sh
@@ -87,4 +88,28 @@ slvt-share-bad:
 	tclsh scripts/slvt_share.tcl $(OWN)/slvt_at_limit.def $(SLVT_LIMIT) | grep "^slvt_share: slvt_case, SLVT 25.00% of 12 cells"
 	@echo "slvt_share failed above the limit and passed at it, as it must"
 
-own-checks-bad: scan-shift-bad reset-xcheck-bad slvt-share-bad
+# =========================================================== spare cover
+# Every cell of a level needs a complete spare cluster within 20 um, and
+# the top's revision pairs must read the release's field.
+SPARE_LEFS     := $(CELL_LEFS) $(foreach macro,$(TILE_MACROS) $(ENGINE_MACROS),$(LEF_DIR)/$(macro).lef)
+SPARE_REVISION := 0x01
+
+spare-cover: $(TILE)/eco/ann_tile.odb $(ENGINE_FINAL).odb
+	@mkdir -p $(OWN)
+	scripts/spare_cover.py $(OWN_TILE_DEF) $(SPARE_LEFS) --level ann_tile \
+	    --report $(OWN)/spare_ann_tile.rpt > /dev/null || { tail -25 $(OWN)/spare_ann_tile.rpt; exit 1; }
+	scripts/spare_cover.py $(OWN_ENGINE_DEF) $(SPARE_LEFS) $(TILE_LEF) --level ann_engine \
+	    --revision $(SPARE_REVISION) \
+	    --report $(OWN)/spare_ann_engine.rpt > /dev/null || { tail -25 $(OWN)/spare_ann_engine.rpt; exit 1; }
+	@grep -h "^spare_cover:" $(OWN)/spare_ann_tile.rpt $(OWN)/spare_ann_engine.rpt
+
+# Each level with one region's spares cut away must fail, the top also
+# with one revision cell moved off its twin, and the small stand-in
+# layout in tests/cases likewise.
+spare-cover-bad: $(TILE)/eco/ann_tile.odb $(ENGINE_FINAL).odb
+	tests/cases/spare_cover_bad.sh $(OWN_TILE_DEF) $(OWN)/spare_bad_tile $(SPARE_LEFS)
+	tests/cases/spare_cover_bad.sh $(OWN_ENGINE_DEF) $(OWN)/spare_bad_engine $(SPARE_LEFS) $(TILE_LEF)
+	tests/cases/spare_cover_bad.sh tests/cases/spare_layout.def $(OWN)/spare_bad_layout $(SPARE_LEFS) $(TILE_LEF)
+	@echo "spare_cover failed on every cut layout and moved pair, as it must"
+
+own-checks-bad: scan-shift-bad reset-xcheck-bad slvt-share-bad spare-cover-bad

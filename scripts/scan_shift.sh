@@ -57,15 +57,24 @@ count_cells() {
     grep -cE "^ *$1[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ " "$2" || true
 }
 
+# Spare flops are tied off and kept off the chains on purpose, and only
+# those are allowed outside them.
+count_spares() {
+    grep -cE '^ *DFFHQN[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ \\?spare_[0-9]+_dff[01] ' "$1" || true
+}
+
 level_flops=$(count_cells SDFH "$netlist")
 plain_flops=$(count_cells '(DFF|ASYNC_DFF|DHL|DLL)' "$netlist")
+spare_flops=$(count_spares "$netlist")
 tile_flops=0
 if [[ -n $tile_netlist ]]; then
     tile_flops=$(count_cells SDFH "$tile_netlist")
     plain_flops=$((plain_flops + $(count_cells '(DFF|ASYNC_DFF|DHL|DLL)' "$tile_netlist")))
+    spare_flops=$((spare_flops + $(count_spares "$tile_netlist")))
 fi
 (( level_flops > 0 )) || fail "no scan flops in $netlist"
-(( plain_flops == 0 )) || fail "$plain_flops plain flops or latches, which no chain reaches"
+(( plain_flops == spare_flops )) || fail "$((plain_flops - spare_flops)) plain flops or latches, which no chain reaches"
+echo "spare flops, off the chains: $spare_flops"
 
 # A chain more than twice the mean length of its level shows as no match.
 own_chains=4
