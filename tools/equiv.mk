@@ -25,6 +25,9 @@ EQUIV_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,$(CELL_GROUPS), \
 # sequential cells' Liberty as well.
 EQUIV_GATE_LIB := $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib*)))
 
+# The top's RTL also instantiates the kit's tie cells for the revision field.
+EQUIV_TIE_LIB  := $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib*)))
+
 # ------------------------------------------------------- shared recipes
 # Build outputs are tested here rather than named as prerequisites, so that
 # these targets never rerun a layout stage. The flow runs before them.
@@ -99,7 +102,7 @@ EQUIV_ENGINE        = $(EQUIV_DIR)/ann_engine
 EQUIV_ENGINE_NETLIST = $(EQUIV_DIR)/ann_engine_def.v
 EQUIV_ENGINE_STAGES = $(realpath $(ENGINE)/synth/stages)
 EQUIV_ENGINE_MACROS := $(foreach macro,$(ENGINE_MACROS),$(LIB_DIR)/$(macro).lib)
-EQUIV_ENGINE_REF   := --lib $(EQUIV_GATE_LIB) $(foreach lib,$(EQUIV_ENGINE_MACROS),--lib $(lib)) --blackbox ann_tile
+EQUIV_ENGINE_REF   := --lib $(EQUIV_GATE_LIB) --lib $(EQUIV_TIE_LIB) $(foreach lib,$(EQUIV_ENGINE_MACROS),--lib $(lib)) --blackbox ann_tile
 EQUIV_ENGINE_LIBS   = $(EQUIV_CELL_LIBS) $(EQUIV_ENGINE_MACROS) $(realpath $(TILE_LIB))
 
 equiv-engine-inputs: $(ENGINE_RTL) tools/equiv_engine.yaml tools/equiv_netlist.py scripts/scan_netlist.tcl
