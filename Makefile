@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all tile synth-tile floorplan-tile place-tile check-floorplan-tile \
+.PHONY: all tile synth-tile floorplan-tile place-tile spares-tile check-floorplan-tile \
         check-floorplan-bad early-tile image-tile lint ci clean-tile FORCE
 
 all: tile
@@ -62,6 +62,7 @@ TILE_FLOORPLAN := $(TILE)/floorplan/ann_tile
 TILE_SCAN    := $(TILE)/scan/ann_tile
 TILE_GRID    := $(TILE)/grid/ann_tile
 TILE_PLACED  := $(TILE)/place/ann_tile
+TILE_SPARES  := $(TILE)/spares/ann_tile
 
 tile: views-tile eco-tile
 
@@ -131,6 +132,18 @@ $(TILE)/place/inputs.sum: FORCE $(TILE_GRID).odb $(TILE_SDCS) $(TILE_SETUP) flow
 $(TILE_PLACED).odb: $(TILE)/place/inputs.sum
 	$(call tile_stage,STAGE_IN=$(TILE_GRID).odb,flow/tile/place.tcl)
 	@grep -h "^placed:" $(basename $@).log || true
+
+# Spare clusters are placed by query once the logic has its places.
+spares-tile: $(TILE_SPARES).odb
+
+$(TILE)/spares/inputs.sum: SUM_SETTINGS = $(CELL_VTS) | $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
+$(TILE)/spares/inputs.sum: FORCE $(TILE_PLACED).odb $(TILE_SDCS) $(TILE_SETUP) flow/tile/spares.tcl \
+                           flow/common/spare_cells.tcl
+	$(input_sum)
+
+$(TILE_SPARES).odb: $(TILE)/spares/inputs.sum
+	$(call tile_stage,STAGE_IN=$(TILE_PLACED).odb,flow/tile/spares.tcl)
+	@grep -h -E "^(spares|revision):" $(basename $@).log || true
 
 # ---------------------------------------------------------------- checks
 TILE_IMAGE   := doc/images/ann_tile_placed.png

@@ -88,6 +88,8 @@ if {![llength $leaf_nets]} {
     error "tree: no leaf nets of the register tree"
 }
 
+set memory_hangs {}
+
 # The gate stands beside the memory's clock pin, where its buffer stood,
 # so that the gated net stays short and every memory's arrival follows
 # its leaf.
@@ -129,6 +131,7 @@ foreach pin $memory_pins {
         error "tree: no net ahead of leaf [$best getName]"
     }
     $pin connect $feed
+    lappend memory_hangs [list $pin $best [$memory_pin getInst]]
 }
 puts "tree: [llength $memory_pins] memory clock gates on the register tree"
 
@@ -141,6 +144,84 @@ set_propagated_clock [all_clocks]
 report_corners tree
 report_tile_arrivals tree
 report_memory_arrivals tree
+
+# ======================================================= memory arrivals
+# The net ahead of a leaf can lie high in a short branch, and a leaf can
+# feed clock gates alone, so a memory hung there ran up to 109 ps ahead of
+# the registers. A memory more than the allowed lead ahead of the earliest
+# leaf that clocks registers is hung again at the nearest such leaf, on
+# the leaf itself or on the net ahead of it, whichever brings it nearer
+# the leaves' mean arrival, so that every memory stays inside the core
+# skew with the registers.
+set started [clock seconds]
+set register_leaves {}
+set times {}
+foreach leaf $leaf_nets {
+    lassign $leaf net x y
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [regexp {^(SDFH|DFFHQN)} [[[$load getInst] getMaster] getName]]} {
+            set time [clock_arrival [get_pins [[$load getInst] getName]/CLK] SS]
+            lappend register_leaves [list $net $x $y]
+            lappend times $time
+            break
+        }
+    }
+}
+if {![llength $register_leaves]} {
+    error "tree: no leaf clocks registers"
+}
+set earliest [tcl::mathfunc::min {*}$times]
+set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+puts [format "tree: %d of %d leaves clock registers, earliest %.1f ps, mean %.1f ps at SS" \
+    [llength $register_leaves] [llength $leaf_nets] $earliest $target]
+
+foreach hang $memory_hangs {
+    lassign $hang pin leaf memory
+    set name [$memory getName]
+    set memory_time [clock_arrival [get_pins $name/clk] SS]
+    if {$memory_time >= $earliest - $memory_lead} {
+        puts [format "tree: memory %s %.1f ps, kept" $name $memory_time]
+        continue
+    }
+    lassign [[$pin getInst] getLocation] gate_x gate_y
+    set best {}
+    set best_distance {}
+    foreach candidate $register_leaves {
+        lassign $candidate net x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set feed {}
+    foreach load [$best getITerms] {
+        if {[$load isOutputSignal]} {
+            set feed [[[$load getInst] findITerm A] getNet]
+        }
+    }
+    set choice {}
+    foreach net [list $best $feed] {
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
+        $pin disconnect
+        $pin connect $net
+        estimate_parasitics -placement
+        set time [clock_arrival [get_pins $name/clk] SS]
+        if {$choice eq "" || abs($time - $target) < abs([lindex $choice 1] - $target)} {
+            set choice [list $net $time]
+        }
+    }
+    lassign $choice net time
+    $pin disconnect
+    $pin connect $net
+    puts [format "tree: memory %s %.1f ps, hung on %s %.1f um away, %.1f ps" \
+        $name $memory_time [$net getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] $time]
+}
+puts "tree: memory arrivals settled in [expr {[clock seconds] - $started}] s"
+estimate_parasitics -placement
+report_memory_arrivals memories
 
 # ================================================================ repair
 # The top pads hold on its own side of the tile boundary, from the strip
@@ -155,6 +236,55 @@ set hold_margin  10.0
 source $::env(REPAIR_HOOK)
 
 repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# ============================================================ useful skew
+# The merge's pick reads words from slices that stand beside the strips,
+# up to 200 um away, and repair leaves those paths short. The launch
+# register of each path still failing is clocked from the net ahead of its
+# leaf, where its own input has time to spare. A register may lead its leaf
+# by the allowed lead only, so that it stays inside the core skew with the
+# memories, and buffers on its clock pin take back the rest. Hold repair
+# follows.
+set moved {}
+foreach path_end [find_timing_paths -path_delay max -scenes SS -slack_max 0 \
+                      -group_path_count $skew_paths -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    if {![regexp {^(.*)/QN?$} $start -> register] || $register in $moved} {
+        continue
+    }
+    if {[get_property [get_pins $register/D] slack_max] < $skew_input_slack} {
+        continue
+    }
+    set term [[$block findInst $register] findITerm CLK]
+    set feed {}
+    foreach pin [[$term getNet] getITerms] {
+        if {[$pin isOutputSignal] && [string match clkbuf* [[$pin getInst] getName]]} {
+            set feed [[[$pin getInst] findITerm A] getNet]
+        }
+    }
+    if {$feed eq "" || $feed eq "NULL"} {
+        continue
+    }
+    set leaf_time [clock_arrival [get_pins $register/CLK] SS]
+    $term disconnect
+    $term connect $feed
+    estimate_parasitics -placement
+    set time [clock_arrival [get_pins $register/CLK] SS]
+    set buffers 0
+    while {$leaf_time - $time > $skew_lead && $buffers < 3} {
+        insert_buffer -load_pins [get_pins $register/CLK] -buffer_cell $skew_buffer \
+            -buffer_name clkskew -net_name clkskew
+        estimate_parasitics -placement
+        set time [clock_arrival [get_pins $register/CLK] SS]
+        incr buffers
+    }
+    lappend moved $register
+    puts [format "tree: %s clocked from %s with %d buffers, %.1f ps ahead of its leaf" \
+        $register [$feed getName] $buffers [expr {$leaf_time - $time}]]
+}
+estimate_parasitics -placement
+puts "tree: [llength $moved] launch registers clocked ahead of their leaves"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

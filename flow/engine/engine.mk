@@ -2,7 +2,7 @@
 # engine.mk : synthesis and layout targets of the engine top
 # ==========================================================================
 
-.PHONY: engine synth-engine floorplan-engine place-engine image-engine clean-engine
+.PHONY: engine synth-engine floorplan-engine place-engine spares-engine image-engine clean-engine
 
 # ================================================================= inputs
 ENGINE        := $(BUILD)/ann_engine
@@ -27,6 +27,7 @@ ENGINE_FLOORPLAN := $(ENGINE)/floorplan/ann_engine
 ENGINE_SCAN      := $(ENGINE)/scan/ann_engine
 ENGINE_GRID      := $(ENGINE)/grid/ann_engine
 ENGINE_PLACED    := $(ENGINE)/place/ann_engine
+ENGINE_SPARES    := $(ENGINE)/spares/ann_engine
 ENGINE_IMAGE     := doc/images/ann_engine_placed.png
 
 engine: gds-engine final-engine
@@ -101,6 +102,19 @@ $(ENGINE)/place/inputs.sum: FORCE $(ENGINE_GRID).odb $(ENGINE_SDCS) $(ENGINE_SET
 $(ENGINE_PLACED).odb: $(ENGINE)/place/inputs.sum
 	$(call engine_stage,STAGE_IN=$(ENGINE_GRID).odb,flow/engine/place.tcl)
 	@grep -h "^placed:" $(basename $@).log || true
+
+# Revision pairs and spare clusters are placed by query once the logic
+# has its places.
+spares-engine: $(ENGINE_SPARES).odb
+
+$(ENGINE)/spares/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
+$(ENGINE)/spares/inputs.sum: FORCE $(ENGINE_PLACED).odb $(ENGINE_SDCS) $(ENGINE_SETUP) flow/engine/spares.tcl \
+                             flow/common/spare_cells.tcl
+	$(input_sum)
+
+$(ENGINE_SPARES).odb: $(ENGINE)/spares/inputs.sum
+	$(call engine_stage,STAGE_IN=$(ENGINE_PLACED).odb,flow/engine/spares.tcl)
+	@grep -h -E "^(spares|revision):" $(basename $@).log || true
 
 # ================================================================ picture
 # OpenROAD draws the placed top at full size, where single cells still show,

@@ -8,6 +8,25 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ========================================================= revision pairs
+# Repair merges tie cells of one value, which took five of the pairs apart
+# in placement. Each pair's cells and the bit's net are kept as they are.
+set pair_cells 0
+foreach inst [$block getInsts] {
+    if {[string match rev_bit* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr pair_cells
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                [$term getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+if {$pair_cells != 16} {
+    error "floorplan: $pair_cells revision cells, expected 16"
+}
+
 proc microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

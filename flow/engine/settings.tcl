@@ -57,6 +57,18 @@ set upper_cut_pitch   {0.12 0.12}
 set stack_rows        5
 set tile_cut_pitch    {0.34 0.12}
 
+# ================================================================== spares
+# A diamond lattice of this pitch leaves no point more than one pitch from
+# a cluster. The stage covers every cell within the tighter figure, so
+# that later buffers and moves stay inside the 20 um limit.
+set spare_vt          R
+set spare_pitch       14.0
+set spare_cover       16.0
+set spare_limit       20.0
+
+# ID bits 7:0 as the revision pairs must read in this release
+set revision_field    0x01
+
 # =============================================================== placement
 set place_density     0.72
 
@@ -66,3 +78,15 @@ set place_density     0.72
 set scan_clk_chains   {16 17 18}
 set scan_reg_chains   {19}
 set scan_strip        5.4
+
+# ============================================================= clock tree
+# A memory may run this far ahead of the registers on its leaf (ps).
+set memory_lead       20.0
+
+# Failing paths whose launch register may be clocked ahead of its leaf,
+# the setup slack its own input must keep, and how far it may lead the
+# leaf (ps).
+set skew_paths        10
+set skew_input_slack  50.0
+set skew_lead         40.0
+set skew_buffer       BUFx2_ASAP7_75t_L

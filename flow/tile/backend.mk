@@ -18,11 +18,11 @@ TILE_REPAIR_CORNERS := "SS FF"
 cts-tile: $(TILE_CTS).odb
 
 $(TILE)/cts/inputs.sum: SUM_SETTINGS = $(CELL_VTS) | $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
-$(TILE)/cts/inputs.sum: FORCE $(TILE_PLACED).odb $(TILE_SDCS) $(TILE_BACKEND) flow/tile/cts.tcl
+$(TILE)/cts/inputs.sum: FORCE $(TILE_SPARES).odb $(TILE_SDCS) $(TILE_BACKEND) flow/tile/cts.tcl
 	$(input_sum)
 
 $(TILE_CTS).odb: $(TILE)/cts/inputs.sum
-	$(call tile_stage,TILE_CORNERS=$(TILE_REPAIR_CORNERS) STAGE_IN=$(TILE_PLACED).odb,flow/tile/cts.tcl)
+	$(call tile_stage,TILE_CORNERS=$(TILE_REPAIR_CORNERS) STAGE_IN=$(TILE_SPARES).odb,flow/tile/cts.tcl)
 	@grep -h -E "^(tree|repaired|clock|cells):" $(basename $@).log
 
 # =============================================================== routing

@@ -58,6 +58,15 @@ set m6_spacing        0.096
 set m6_pitch          5.4
 set m6_offset         0.513
 
+# ================================================================== spares
+# A diamond lattice of this pitch leaves no point more than one pitch from
+# a cluster. The stage covers every cell within the tighter figure, so
+# that later buffers and moves stay inside the 20 um limit.
+set spare_vt          R
+set spare_pitch       14.0
+set spare_cover       16.0
+set spare_limit       20.0
+
 # =============================================================== placement
 set density_margin    0.10
 set setup_margin      0.0
