@@ -167,9 +167,9 @@ check-floorplan-bad: $(TILE_PLACED).odb
 early-tile: $(TILE_PLACED).odb
 	signoff run signoff/ann_tile.toml --early $(TILE_PLACED).def
 
-image-tile: $(TILE_PLACED).odb
+image-tile: $(TILE_SPARES).odb
 	@mkdir -p $(dir $(TILE_IMAGE))
-	IMAGE_DEF=$(TILE_PLACED).def IMAGE_FILE=$(TILE_IMAGE) \
+	IMAGE_DEF=$(TILE_SPARES).def IMAGE_FILE=$(TILE_IMAGE) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init flow/tile/image.tcl \
 	    > $(TILE)/image.log 2>&1 || { tail -20 $(TILE)/image.log; exit 1; }
 
