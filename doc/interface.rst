@@ -147,7 +147,7 @@ is not specified.
 ===========  ================  ==========================================================
 register     after core reset  changes
 ===========  ================  ==========================================================
-ID           constant          never
+ID           constant          never (bits 7:0 are the revision, 0x01 in release 1.2)
 STATUS       all bits clear    with the engine's state, result memory ready set when the
                                initialization ends
 CONFIG       constant          never
@@ -161,6 +161,12 @@ ROUNDS       zero              plus one for each round started on a full bin sto
 DROPPED      zero              plus one for each input beat taken and dropped
 NODE[n]      zero              when a map packet's tree beats are taken
 ===========  ================  ==========================================================
+
+The revision in ID bits 7:0 is set in metal. Each bit is the output of one of
+two tie cells that stand side by side (specification, section Register port),
+so a metal-only revision of the engine changes the field by moving one
+connection a bit, and software can tell such revisions apart by reading ID.
+The upper 24 bits stay 0x414E_4E.
 
 Tile ports
 ==========

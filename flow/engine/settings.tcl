@@ -80,7 +80,8 @@ set scan_reg_chains   {19}
 set scan_strip        5.4
 
 # ============================================================= clock tree
-# A memory may run this far ahead of the registers on its leaf (ps).
+# A memory may run this far ahead of the earliest leaf that clocks
+# registers (ps).
 set memory_lead       20.0
 
 # Failing paths whose launch register may be clocked ahead of its leaf,
