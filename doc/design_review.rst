@@ -23,7 +23,10 @@ memory's access plan that R16 called for, worked against the requirements and
 the specification of section Merge and drain only. R25 to R31 come from a
 review of the clock gates of release 1.1, worked against the requirements,
 the specification and the change only, and they name layout and sign-off
-runs of runs/runs.rst.
+runs of runs/runs.rst. R32 to R42 come from a review of release 1.2 (spare
+cells, the revision field and the memories' clock arrivals), worked against
+the requirements, the specification and the change only, before any layout
+of it was run.
 
 Engine runs are those of the engine testbench (tb/ann_engine_tb.sv), tile
 runs those of the tile testbench (tb/ann_tile_tb.sv). A status of passed
@@ -390,4 +393,124 @@ c16aee1.
        stopped clocks count.
      - sign-off clock and power checks at both levels
      - passed (R30, R31)
-
+   * - R32
+     - The cover of 20 um was measured only in the spares stage, ahead of
+       the clock tree. Clock buffers, repair and hold buffers and the
+       tile's hold cells are placed later, and a lattice point dropped
+       for want of logic (a link strip between two port groups) could
+       leave such a buffer 30 um or more from any cluster.
+     - high
+     - The project's own check reads each level's final DEF and fails on
+       any cell without a complete cluster within 20 um (make
+       spare-cover, in make signoff and CI). The stage keeps 4 um in hand
+       by covering every cell within 16 um.
+     - spare-cover at both levels; spare-cover-bad with one region's
+       spares cut away must fail
+     - passed (R36)
+   * - R33
+     - The flat run counts every register clock pin against those on a
+       rising clk or reg_clk edge. The spare flops have their clock tied
+       low, so about 2 flops a cluster would stop the run.
+     - high
+     - The flat run leaves out flops named as spare flops, and reports
+       their number.
+     - flat run in both modes at SS and FF
+     - passed (R36)
+   * - R34
+     - The revision pairs could be taken apart before the spares stage:
+       constant folding in synthesis, or repair merging tie cells of one
+       value. The first layout of the change merged five tie-low cells of
+       the pairs in placement.
+     - medium
+     - The pair's cells carry dont_touch in the RTL, and the layout marks
+       them and the bit's net dont_touch from the floorplan on. The
+       spares stage stops unless it finds eight pairs, one cell of each
+       with loads, reading the release's field. The own check reads the
+       field and the abutment on the final DEF.
+     - spares stage of the top; spare-cover at the top;
+       spare-cover-bad with one pair's cell moved must fail
+     - passed (R33, R36)
+   * - R35
+     - Moving a memory's gate onto a later leaf costs its read paths setup
+       slack and its address and data pins hold slack, and the stage
+       decides at SS only, against one register of one leaf.
+     - medium
+     - The stage compares each memory with the earliest leaf that clocks
+       registers, and moves only a memory more than 20 ps ahead of it.
+       Repair runs after the move. The flat run judges the skew with every
+       memory counted, and slack, at SS and FF in both modes.
+     - flat run; sign-off slack at both levels
+     - passed (R36, R37)
+   * - R36
+     - A cluster could stand against a macro's halo, and the floorplan
+       check reads the placed DEF, which has no spares yet.
+     - medium
+     - The rows are cut at the halos in the floorplan, and a cluster is
+       placed only within a row segment, so none can enter a halo. Sign-off
+       checks placement and macros on the final layout.
+     - sign-off placement and macros checks at both levels
+     - passed (R34, R37)
+   * - R37
+     - The spare flops are registers that the RTL lacks, with a tied clock
+       and an open output, and each tie-low net has 13 loads under
+       dont_touch. Equivalence, structure, clocks or the fanout limit
+       could trip on them.
+     - medium
+     - Nothing is listed for them in the sign-off configuration. The
+       checks are run on the final layouts.
+     - sign-off structure, equiv, rtl, clocks, constrained and electrical
+       checks at both levels; own equivalence of both levels
+     - passed (R34, R36, R37); the top's clocks check failed in R37 on
+       7 register clock pins behind a bank's read gate, not on a spare
+   * - R38
+     - The spare flops carried no dont_touch, on a note that the tree
+       builder stops at a flop under dont_touch. Their clock pins are on a
+       tie net, so the builder never reaches them, and without the mark a
+       later repair could remove or resize them.
+     - low
+     - A trial with every spare flop under dont_touch built the tile's
+       tree with the same figures, so every spare cell now carries it.
+     - spare-cover counts two flops a cluster on each final DEF
+     - passed (R33, R36)
+   * - R39
+     - The field's value is not compared anywhere, and the benches, which
+       stay at their release 1.0 content, read no ID value. A change of the
+       pair's selection in the RTL could pass the benches. The
+       specification's first word "one layer" is not enforced: the tie
+       cells' outputs are on M1, so a swap changes M1, V1 and M2 beside
+       the pair.
+     - low
+     - The spares stage stops on a field other than the release's, the own
+       check compares the field on the final DEF, and equivalence ties the
+       netlist to the RTL. The specification says which layers a revision
+       changes.
+     - spares stage; spare-cover at the top; sign-off equiv and rtl
+     - passed (R36, R37); the benches read no ID value
+   * - R40
+     - The new checks (the stage's own stops, the spare cover, the memory
+       count of the flat run) were not seen to fail.
+     - low
+     - spare-cover-bad cuts spares and moves a pair's cell. The flat run
+       with the memories counted was run on the layout of release 1.1 and
+       failed on its skew of 188.1 ps. The stage's stops were met in the
+       first layouts (merged pairs, clusters with no room in the channels
+       between macros).
+     - spare-cover-bad; flat run on the layout of R32
+     - passed (R33, R36)
+   * - R41
+     - The specification named sections and figures that did not exist,
+       described the clusters as placed on free sites, and said that no
+       memory leads the registers while the stage allows a lead of 20 ps.
+     - low
+     - The specification was corrected in the same change.
+     - none
+     - passed
+   * - R42
+     - The requirements put a change that is asked for as an ECO into a
+       script on the frozen database. This release changes the base layers
+       on purpose, so it rebuilds both levels instead.
+     - low
+     - None. Release 1.2 is a new base, and a later metal-only change on it
+       is the ECO that the spares and the revision field prepare for.
+     - none
+     - accepted

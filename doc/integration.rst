@@ -117,24 +117,28 @@ synchronizers. The insertion delay from each clock port to the registers is
 given in the following table. The engine's figures come from the views run,
 for a zero slew at the port and without OCV, and each Liberty view holds
 them as a table over the slew at the port. The ``clk`` figures of the engine
-include the tile's own tree, and their earliest and latest pins are memory
-clock pins (map bank 0 and bin bank 5). The tile's figures, from its ``clk``
-pin, come from the final report of its flow (R29), with a
+include the tile's own tree. Their earliest pin is the one register that
+the top's tree clocks ahead of its leaf (bit 39 of the merge's input slice
+3) and their latest a memory clock pin (bin bank 2). The tile's figures,
+from its ``clk`` pin, come from the final report of its flow (R34), with a
 ``BUFx4_ASAP7_75t_R`` driving the pin, which reports SS and FF only.
 
 =====================  ===================  ===================  ===================
 clock                  SS (ps)              TT (ps)              FF (ps)
 =====================  ===================  ===================  ===================
-``clk``, engine        324.4 to 519.8       239.6 to 390.2       191.5 to 316.1
-``reg_clk``, engine    64.0 to 69.3         47.9 to 52.0         38.7 to 42.2
-``clk``, tile          206.0 to 262.3       not reported         119.2 to 155.0
+``clk``, engine        408.7 to 513.0       305.4 to 385.2       246.1 to 313.2
+``reg_clk``, engine    57.2 to 62.7         42.7 to 47.2         34.4 to 38.3
+``clk``, tile          201.6 to 258.2       not reported         118.4 to 152.2
 =====================  ===================  ===================  ===================
 
-The top's tree is balanced to the tile's insertion delay. In the flat run the
-registers of the top and the four tiles lie within 442.5 to 490.3 ps at SS and
-267.3 to 309.7 ps at FF, so the core skew across both levels is 47.9 ps and
-42.4 ps (R29), within the specification's 120 ps. It was 32.3 ps and 31.3 ps
-in release 1.0 (R23).
+The top's tree is balanced to the tile's insertion delay. From release 1.2
+the core skew across both levels counts the clock pins of all 30 memories
+with the registers. In the flat run of release 1.2 (R36) these sinks of the
+top and the four tiles lie within 420.2 to 514.7 ps at SS, so the core skew
+is 94.5 ps at SS and 61.1 ps at FF, within the specification's 120 ps. The
+registers alone lie within 420.2 to 489.5 ps at SS. In release 1.1 the
+registers' skew was 47.9 ps and 42.4 ps (R29), and with the memories
+counted it was 188.1 ps at SS (R33).
 
 Release 1.1 gates ``clk`` ahead of every memory and of the larger data
 registers at both levels, through integrated clock gates (specification,
@@ -258,6 +262,34 @@ build of R29), with every clock gate opened by ``scan_en``. It found every
 scan flop of both levels on exactly one chain (10,135 in each tile and 19,586
 in the spine). The simulation accepts either polarity at a
 chain's output, so it does not check the inversion.
+
+Spare cells and metal revisions
+===============================
+
+From release 1.2 both levels carry spare cells in their base layers, so
+that a later fix can be made in the metal and via layers alone. The figures
+of the own check on the final layouts (R36) are given in the following
+table.
+
+========  ========  ===========  ===========  ============  ===========
+level     clusters  spare cells  area (um2)   share         worst cover
+========  ========  ===========  ===========  ============  ===========
+tile      46        506          63.7         0.86%         16.20 um
+engine    220       2,420        304.7        1.64%         16.36 um
+========  ========  ===========  ===========  ============  ===========
+
+Each cluster holds an inverter, a buffer, NAND2, NOR2, AOI21, OAI21 and
+XOR2 gates, two flip-flops and a tie-high and a tie-low cell, all RVT, with
+every input on one of the two ties and every output open (specification,
+section Spare cells). Every placed cell has a complete cluster within 20 um.
+The spare instances are named ``spare_<n>_<role>``. A change cuts an input
+from its tie and connects it in metal, and a spare flop must also be
+connected to a clock net. Spare flops are on no scan chain.
+
+The ID register's bits 7:0 are the revision field, 0x01 in release 1.2.
+Each bit is driven by one of the two tie cells of ``rev_bit[b].u_pair``,
+which stand side by side, so a metal revision moves the bit's connection to
+the other cell and software reads the new value from ID.
 
 Hand-off views
 ==============

@@ -158,7 +158,7 @@ registers are ignored.
 =========  ===========  ======  ====================================================
 address    name         access  contents
 =========  ===========  ======  ====================================================
-0x000      ID           RO      0x414E_4E01
+0x000      ID           RO      0x414E_4E in 31:8, revision in 7:0 (0x01)
 0x001      STATUS       RO      0 map valid, 1 result memory ready, 2 map loading,
                                 3 batch binning, 4 batch searching, 5 batch draining
 0x002      CONFIG       RO      7:0 query slots a tile, 11:8 tiles (4)
@@ -173,6 +173,15 @@ address    name         access  contents
 0x040+n    NODE[n]      RO      n = 0: margin in 15:0; n = 1 to 63: node n, threshold
                                 15:0, axis 17:16
 =========  ===========  ======  ====================================================
+
+The revision field (ID bits 7:0) reads 0x01 in release 1.2, so ID reads
+0x414E_4E01 as in earlier releases. Each bit comes from a pair of a tie-high
+and a tie-low cell that stand side by side in one row, with the bit's net on
+one of them (module ``revision_bit``). A later revision in metal only moves
+that connection to the other cell of the pair, 0.16 um away, and changes no
+base layer (section Spare cells). In the layout of release 1.2 each bit's
+net runs on M1 and M2 from its tie cell, with V1 vias (bit 0 also on M3),
+so the move changes M1, V1 and M2 beside the pair and nothing below.
 
 Counters are 32 bits wide, wrap, and are cleared by a core reset and by
 ``CLEAR``. An event in the cycle at which a ``CLEAR`` takes effect may be
@@ -525,8 +534,34 @@ ahead of the leaf buffer nearest the pin. From release 1.1 the memory's gate
 takes the place of that buffer. Its clock pin is taken off the net before the
 tree is built and hung at the same point, and the gate drives the memory's
 clock pin. The read-data and crossbar gates stay on the stock tree, with a
-subtree below each. The skew across both levels is counted over every
-register clock pin, behind a gate or not.
+subtree below each.
+
+From release 1.2 the skew across both levels is counted over every register
+clock pin, behind a gate or not, and over the clock pins of all 30 memories,
+the tiles' included, and it must stay within 120 ps at SS and FF. The net
+ahead of a leaf buffer can lie high in a short branch, and a leaf can feed
+clock gates alone. In release 1.1 this clocked map bank 0 at 333.7 ps at SS,
+109 ps ahead of the earliest register (flat run of R32), and made the skew
+with the memories 188.1 ps. The tree stage of release 1.2 therefore compares
+each memory's arrival with the earliest leaf that clocks registers. A memory
+that runs more than 20 ps ahead of that leaf has its gate hung again at the
+nearest leaf that clocks registers, on the leaf net or on the net ahead of
+it, whichever brings the memory nearer the mean arrival of those leaves. In
+release 1.2 this moved map bank 4 (from 365.4 to 505.5 ps at SS) and bin
+bank 1 (from 429.8 to 497.5 ps). No memory is clocked early or late for the
+timing of its paths, and each memory trails the registers by about its
+gate's delay into the memory's clock pin.
+
+One register is clocked early by design. The merge's pick reads the words
+of four input slices that stand beside the strips, up to 200 um away, and
+after repair at the tree stage the launch register of a pick path that
+still fails is clocked from the net ahead of its leaf, provided its own
+input keeps 50 ps of setup slack. It may lead its leaf by at most 40 ps,
+and buffers on its clock pin take back any more, so that it stays within
+the 120 ps with the latest memory. In release 1.2 this is one register,
+bit 39 of input slice 3 (``u_back.u_merge.g_input[3].u_slice.out_data[39]``),
+30.3 ps ahead of its leaf behind one buffer at the tree stage. Hold repair
+follows the move.
 
 Gate timing
 -----------
@@ -744,6 +779,67 @@ Layers and power
 
 Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's
 power grid, which reaches each tile's M6 power pins.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+later functional change can be made in metal only. Each cluster contains the
+cells of the following table in RVT, in two adjacent rows about 3.1 um
+wide, or one cell a row where a channel between macros is narrower than
+that.
+
+=======  ==============  =====  ===============
+role     cell            count  inputs tied to
+=======  ==============  =====  ===============
+inv      INVx2           1      tie-low
+buf      BUFx2           1      tie-low
+nand2    NAND2x1         1      tie-high
+nor2     NOR2x1          1      tie-low
+aoi21    AOI21x1         1      tie-high
+oai21    OAI21x1         1      tie-low
+xor2     XOR2x1          1      tie-low
+dff0-1   DFFHQNx1        2      tie-low (D and CLK)
+tiehi    TIEHIx1         1      (drives the tie-high net)
+tielo    TIELOx1         1      (drives the tie-low net)
+=======  ==============  =====  ===============
+
+Every spare instance is named ``spare_<n>_<role>`` and every revision cell
+``rev_bit[b].u_pair.u_high`` or ``u_low``, so that a change can name them
+by wildcard. Spare inputs are tied through the cluster's own tie cells, so a
+change cuts a tie connection and reconnects the input in metal. Outputs are
+left open. The spare flops have their clock tied low, so they stand on no
+scan chain and no clock tree: they are added after the chains are stitched,
+and a flop that is neither clocked nor observed cannot be tested by scan. A
+change that uses one connects it to a clock and accepts it as unscanned.
+The spares draw leakage only.
+
+A stage of its own (``spares``) places the clusters after placement and
+repair, and before the clock tree. It reads the rows, the fixed cells
+(macros, taps) and the blockages from the floorplan and sets the clusters on
+a diamond lattice of 14 um pitch, which leaves no point more than 14 um
+(Manhattan) from a lattice point. A lattice point with no logic in the four
+pitch squares around it is dropped, so that the clusters follow the logic.
+Every cell that is then more than 16 um from a complete cluster gets a
+cluster of its own nearby. A cluster is placed on sites clear of fixed cells
+and blockages and within a row segment, and is then fixed. The logic cells
+that it overlaps are moved aside when the level is legalized again. Fixed placement keeps repair, the clock
+tree, the router and fill from moving them, and every spare cell and tie
+net is also marked dont_touch, so that repair neither sizes, buffers nor
+removes them. The spare flops' clock pins are on the tie-low net and not
+on a clock net, so the tree builder does not reach them. The 4 um between the stage's 16 um and the limit of 20 um is left
+for the buffers and moves of the later stages. The same stage places the
+revision pairs at the top, each beside the cell that carries its net.
+
+The cover rule is that every placed standard cell of a level has a complete
+cluster within 20 um, Manhattan distance from cell centre to cell centre.
+The project's own check (``make spare-cover``) measures it, the clusters'
+contents and the revision field on each level's final layout. The units
+that a change is most likely to touch, the slot array, leaf buffers and pass
+control in the tile and the scheduler, merge, CSR, register port, tree
+walker and stream units in the spine, are covered by the same rule, and the
+check reports the worst distance in each unit. The figures of each release
+are given in the README and in the run records.
 
 Sizes and margins
 =================

@@ -19,15 +19,15 @@ ann_engine,throughput_ratio,1.25
 ann_engine,timed_endpoints,106188
 ann_engine,wire_length_um,1.80732e+06
 ann_tile,bench_pass_cycles,128
-ann_tile,cell_area_um2,7335.66
+ann_tile,cell_area_um2,7376.27
 ann_tile,core_area_um2,13303.6
 ann_tile,die_area_um2,13303.6
 ann_tile,excepted_endpoints,0
 ann_tile,exceptions,2
-ann_tile,hold_slack_ns,0.002137
+ann_tile,hold_slack_ns,0.003972
 ann_tile,period_ns,0.7407
-ann_tile,power_mw,31.7435
-ann_tile,setup_slack_ns,0.000576
+ann_tile,power_mw,31.7896
+ann_tile,setup_slack_ns,0.000997
 ann_tile,synth_cells,40723
 ann_tile,timed_endpoints,51510
-ann_tile,wire_length_um,195787
+ann_tile,wire_length_um,194358
