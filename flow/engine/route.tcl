@@ -24,6 +24,47 @@ global_route \
     -congestion_report_file ${out}_congestion.rpt
 
 estimate_parasitics -global_routing
+
+# ============================================================ clock slew
+# A leaf net that runs along a narrow channel between macro columns
+# reached its registers at 77.5 ps at SS once routed, over the tree's aim,
+# and sign-off read 61.9 ps at TT against 60. Every leaf buffer whose
+# register clock pins exceed the aim on the global routes is sized up,
+# and the routes are mended around it before detailed routing.
+set clock_slew_aim  60.0
+set clock_leaf_cell BUFx16f_ASAP7_75t_L
+set block [ord::get_db_block]
+set slow_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set worst 0.0
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
+            with_output_to_variable text [list report_slews -scenes SS -digits 1 \
+                [get_pins [[$term getInst] getName]/CLK]]
+            if {[regexp {\^ ([0-9.]+):([0-9.]+)} $text -> rise fall]} {
+                set worst [expr {max($worst, $rise, $fall)}]
+            }
+        }
+    }
+    if {$worst > $clock_slew_aim} {
+        lappend slow_leaves [list $inst $worst]
+    }
+}
+if {[llength $slow_leaves]} {
+    global_route -start_incremental
+    foreach leaf $slow_leaves {
+        lassign $leaf inst worst
+        replace_cell [$inst getName] $clock_leaf_cell
+        puts [format "route: leaf %s at %.1f ps sized up to %s" [$inst getName] $worst $clock_leaf_cell]
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+puts "route: [llength $slow_leaves] leaf buffers over [format %.1f $clock_slew_aim] ps of clock slew"
 report_corners global
 report_tile_arrivals global
 report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > ${out}_global_setup_SS.rpt
