@@ -563,6 +563,13 @@ bit 39 of input slice 3 (``u_back.u_merge.g_input[3].u_slice.out_data[39]``),
 30.3 ps ahead of its leaf behind one buffer at the tree stage. Hold repair
 follows the move.
 
+A leaf whose net runs along a narrow channel between macro columns can
+reach its registers slower once routed than the tree's aim of 60 ps. The
+routing stage therefore reads the clock slew at every leaf's register
+clock pins on the global routes, sizes each leaf buffer that exceeds 60 ps
+at SS up to BUFx16f, and mends the routes before detailed routing
+(runs R37 and R38).
+
 Gate timing
 -----------
 
