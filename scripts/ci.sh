@@ -112,7 +112,7 @@ step equiv make equiv
 step equiv_fails make equiv-bad
 
 # own checks of the layouts
-step own_checks make scan-shift-tile scan-shift-engine slvt-share spare-cover
+step own_checks make scan-shift-tile scan-shift-engine slvt-share spare-cover id-read
 step own_checks_fail make own-checks-bad
 # Flat timing misses count as they do for the flow: listed ones pass.
 flat_timing() {

@@ -1,10 +1,10 @@
 # ==========================================================================
-# own_checks.mk : scan shift, reset X, SLVT share and spare checks
+# own_checks.mk : scan, reset X, SLVT, spare and ID checks
 # ==========================================================================
 
 .PHONY: own-checks own-checks-bad scan-shift-tile scan-shift-engine \
         reset-xcheck slvt-share scan-shift-bad reset-xcheck-bad slvt-share-bad \
-        spare-cover spare-cover-bad
+        spare-cover spare-cover-bad id-read id-read-bad
 
 OWN          := $(BUILD)/own_checks
 KIT_MODELS   := $(PLATFORM_DIR)/verilog/stdcell
@@ -14,14 +14,15 @@ SLVT_LIMIT   := 25
 
 # Each level is checked on its final layout, the tile after its hold
 # repair.
-OWN_TILE_NETLIST := $(TILE)/eco/ann_tile.v
-OWN_TILE_DEF     := $(TILE)/eco/ann_tile.def
-OWN_ENGINE_DEF   := $(ENGINE_FINAL).def
+OWN_TILE_NETLIST   := $(TILE)/eco/ann_tile.v
+OWN_TILE_DEF       := $(TILE)/eco/ann_tile.def
+OWN_ENGINE_DEF     := $(ENGINE_FINAL).def
+OWN_ENGINE_NETLIST := $(OWN)/scan_engine/ann_engine.v
 
 TILE_MODELS   := $(foreach macro,$(TILE_MACROS),model/sram/$(macro).sv)
 ENGINE_MODELS := $(sort $(wildcard model/sram/*.sv))
 
-own-checks: scan-shift-tile scan-shift-engine reset-xcheck slvt-share spare-cover
+own-checks: scan-shift-tile scan-shift-engine reset-xcheck slvt-share spare-cover id-read
 
 # ============================================================ scan shift
 scan_shift = SIM_RUN="$(SIM_RUN)" KIT_MODELS=$(KIT_MODELS) scripts/scan_shift.sh
@@ -31,15 +32,20 @@ scan-shift-tile: $(TILE)/eco/ann_tile.odb
 
 # The top's netlist is written from its DEF, and each tile is simulated
 # with the tile's own final netlist, so chains 0 to 15 run through it.
-scan-shift-engine: $(ENGINE_FINAL).odb $(TILE)/eco/ann_tile.odb
-	@mkdir -p $(OWN)/scan_engine
-	SCAN_DEF=$(OWN_ENGINE_DEF) SCAN_NETLIST=$(OWN)/scan_engine/ann_engine.v \
+scan-shift-engine: $(ENGINE_FINAL).odb $(TILE)/eco/ann_tile.odb $(OWN_ENGINE_NETLIST)
+	MACRO_MODELS="$(ENGINE_MODELS)" $(scan_shift) ann_engine $(OWN)/scan_engine \
+	    $(OWN_ENGINE_NETLIST) $(OWN_TILE_NETLIST)
+
+# The netlist follows the final DEF alone, not the layout targets, so that
+# the ID read never starts a layout stage. The tile views are read but not
+# listed for the same reason.
+$(OWN_ENGINE_NETLIST): $(OWN_ENGINE_DEF) scripts/scan_netlist.tcl
+	@mkdir -p $(@D)
+	SCAN_DEF=$(OWN_ENGINE_DEF) SCAN_NETLIST=$@ \
 	SCAN_LEFS="$(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(ENGINE_MACROS),$(LEF_DIR)/$(macro).lef) $(TILE_LEF)" \
 	SCAN_LIBS="$(foreach macro,$(ENGINE_MACROS),$(LIB_DIR)/$(macro).lib) $(TILE_LIB)" \
 	openroad -exit -no_splash -no_init -threads 1 scripts/scan_netlist.tcl \
-	    > $(OWN)/scan_engine/netlist.log 2>&1 || { tail -20 $(OWN)/scan_engine/netlist.log; exit 1; }
-	MACRO_MODELS="$(ENGINE_MODELS)" $(scan_shift) ann_engine $(OWN)/scan_engine \
-	    $(OWN)/scan_engine/ann_engine.v $(OWN_TILE_NETLIST)
+	    > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; rm -f $@; exit 1; }
 
 # Both broken tiles must fail: the exchanged SI nets leave five flops off
 # their chain, and the open SI pin leaves one chain without a match.
@@ -112,4 +118,26 @@ spare-cover-bad: $(TILE)/eco/ann_tile.odb $(ENGINE_FINAL).odb
 	tests/cases/spare_cover_bad.sh tests/cases/spare_layout.def $(OWN)/spare_bad_layout $(SPARE_LEFS) $(TILE_LEF)
 	@echo "spare_cover failed on every cut layout and moved pair, as it must"
 
-own-checks-bad: scan-shift-bad reset-xcheck-bad slvt-share-bad spare-cover-bad
+# =============================================================== ID read
+id_read = SIM_RUN="$(SIM_RUN)" KIT_MODELS=$(KIT_MODELS) MACRO_MODELS="$(ENGINE_MODELS)" scripts/id_read.sh
+ID_VALUE := 414E4E01
+
+id-read: $(OWN_ENGINE_NETLIST) $(OWN_TILE_NETLIST)
+	$(id_read) $(OWN)/id_read $(OWN_ENGINE_NETLIST) $(OWN_TILE_NETLIST) $(ID_VALUE)
+
+# Bit 1 moved to its tie-high cell must fail against the release's ID and
+# pass against 0x414E_4E03.
+ID_FLIP := $(OWN)/id_read_flip
+
+id-read-bad: $(OWN_ENGINE_NETLIST) $(OWN_TILE_NETLIST)
+	@mkdir -p $(ID_FLIP)
+	tests/cases/rev_flip.py $(OWN_ENGINE_NETLIST) $(ID_FLIP)/ann_engine.v 1
+	if $(id_read) $(ID_FLIP)/old $(ID_FLIP)/ann_engine.v $(OWN_TILE_NETLIST) $(ID_VALUE) \
+	    > $(ID_FLIP)/old.log 2>&1; then echo "id_read passed a moved revision bit"; exit 1; fi
+	grep "^IDREAD MISS ann_engine, ID 0x414e4e03, expected 0x414e4e01" $(ID_FLIP)/old.log
+	$(id_read) $(ID_FLIP)/new $(ID_FLIP)/ann_engine.v $(OWN_TILE_NETLIST) 414E4E03 \
+	    > $(ID_FLIP)/new.log 2>&1 || { cat $(ID_FLIP)/new.log; exit 1; }
+	grep "^IDREAD PASS ann_engine, ID 0x414e4e03" $(ID_FLIP)/new.log
+	@echo "id_read failed on the moved bit against the old ID and passed against the new one, as it must"
+
+own-checks-bad: scan-shift-bad reset-xcheck-bad slvt-share-bad spare-cover-bad id-read-bad
