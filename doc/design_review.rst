@@ -482,10 +482,14 @@ c16aee1.
      - low
      - The spares stage stops on a field other than the release's, the own
        check compares the field on the final DEF, and equivalence ties the
-       netlist to the RTL. The specification says which layers a revision
-       changes.
-     - spares stage; spare-cover at the top; sign-off equiv and rtl
-     - passed (R36, R37); the benches read no ID value
+       netlist to the RTL. An own bench reads ID through the register port
+       on the top's final netlist, and a copy with bit 1 moved to its
+       tie-high cell must read 0x414E_4E03 and fail against the release's
+       value. The specification says which layers a revision changes.
+     - spares stage; spare-cover at the top; id-read and id-read-bad;
+       sign-off equiv and rtl
+     - passed (R36, R37, R39); id-read is a zero-delay run, so the
+       crossing's timing rests on the sign-off crossings check
    * - R40
      - The new checks (the stage's own stops, the spare cover, the memory
        count of the flat run) were not seen to fail.

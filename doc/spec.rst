@@ -183,6 +183,11 @@ base layer (section Spare cells). In the layout of release 1.2 each bit's
 net runs on M1 and M2 from its tie cell, with V1 vias (bit 0 also on M3),
 so the move changes M1, V1 and M2 beside the pair and nothing below.
 
+The project's own check ``make id-read`` reads ID through the register port
+on the top's final netlist and expects 0x414E_4E01. A copy of that netlist
+with bit 1 moved to its tie-high cell must read 0x414E_4E03
+(``make id-read-bad``).
+
 Counters are 32 bits wide, wrap, and are cleared by a core reset and by
 ``CLEAR``. An event in the cycle at which a ``CLEAR`` takes effect may be
 counted or lost. A read of ``NODE[n]`` while a map packet is taken returns the
