@@ -460,8 +460,9 @@ c16aee1.
        checks are run on the final layouts.
      - sign-off structure, equiv, rtl, clocks, constrained and electrical
        checks at both levels; own equivalence of both levels
-     - passed (R34, R36, R37); the top's clocks check failed in R37 on
-       7 register clock pins behind a bank's read gate, not on a spare
+     - passed (R34, R36, R37, R39, R40); the top's clocks check failed in
+       R37 on 7 register clock pins behind a bank's read gate, not on a
+       spare, and passed in R39 and R40 with the slow leaves sized up
    * - R38
      - The spare flops carried no dont_touch, on a note that the tree
        builder stops at a flop under dont_touch. Their clock pins are on a
@@ -488,7 +489,7 @@ c16aee1.
        value. The specification says which layers a revision changes.
      - spares stage; spare-cover at the top; id-read and id-read-bad;
        sign-off equiv and rtl
-     - passed (R36, R37, R39); id-read is a zero-delay run, so the
+     - passed (R36, R37, R39, R40); id-read is a zero-delay run, so the
        crossing's timing rests on the sign-off crossings check
    * - R40
      - The new checks (the stage's own stops, the spare cover, the memory

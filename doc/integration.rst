@@ -19,12 +19,16 @@ sizes are given in the Shenyangite-ANN engine specification, and what is seen
 at its ports in the Shenyangite-ANN engine interface.
 
 Release 1.1 is commit 8d7924e. It adds clock gates at both levels (section
-Clocks). Its tile gives SIGNOFF PASS on its whole run (R30), its top on its
-whole run (R31), and both on the release runs of R32. The views described here come from the layouts of R29, and release
-1.0's figures are named with their runs where they are kept for comparison.
+Clocks). Release 1.2 is commit 3a9b111. It adds spare cells and a revision
+field in metal at both levels, and counts the memories' clock pins in the
+core skew (section Spare cells and metal revisions). Both levels give
+SIGNOFF PASS on their whole runs (R34, R39) and on the release runs of R40.
+The views described here come from the layouts of R40, and the figures of
+earlier releases are named with their runs where they are kept for
+comparison.
 
-Unless a run is named, a figure in these notes comes from the views run, which
-is ``make views`` on those two layouts (section Hand-off views).
+Unless a run is named, a figure in these notes comes from the views run of
+R40, which is ``make views`` on those two layouts (section Hand-off views).
 
 Outline and pins
 ================
@@ -81,16 +85,18 @@ must be budgeted apart from them.
 =====  =====  =========  ==========================  ===
 level  share  drop (mV)  measured                    run
 =====  =====  =========  ==========================  ===
-tile   1.0%   6.3        0.65% VDD, 0.60% VSS        R30
-top    2.0%   12.6       0.82% VDD, 0.91% VSS        R31
+tile   1.0%   6.3        0.54% VDD, 0.55% VSS        R40
+top    2.0%   12.6       1.38% VDD, 1.47% VSS        R40
 =====  =====  =========  ==========================  ===
 
 The grid's M5 straps stop short of the pins, so the edge rows under the
 south and north pin bands are cut and hold no cells (runs, record R23).
 
-In the sustained workloads at SS, release 1.1 draws 214.5 mW in the top
-with its four tiles (R31) and 31.74 mW in one tile (R30), against targets of
-251.5 mW and 32.2 mW. Release 1.0 drew 314.4 mW (R24) and 40.27 mW (R20).
+In the sustained workloads at SS, release 1.2 draws 214.84 mW in the top
+with its four tiles and 31.79 mW in one tile (R40), against targets of
+251.5 mW and 32.2 mW. Release 1.1 drew 214.5 mW (R31) and 31.74 mW (R30),
+and release 1.0 314.4 mW (R24) and 40.27 mW (R20). The spare cells add
+leakage only.
 
 Every power figure and the drops of both levels are estimates. The memories' share of the
 power rests on their typical-only views and on a fixed allowance of 3 mW for
@@ -114,31 +120,31 @@ reg_clk    SoC control fabric                   5 ns        10 ns       asynchro
 
 Every crossing between the clocks is inside the register port, through its
 synchronizers. The insertion delay from each clock port to the registers is
-given in the following table. The engine's figures come from the views run,
-for a zero slew at the port and without OCV, and each Liberty view holds
+given in the following table. The engine's figures come from the views run
+of R40, for a zero slew at the port and without OCV, and each Liberty view holds
 them as a table over the slew at the port. The ``clk`` figures of the engine
 include the tile's own tree. Their earliest pin is the one register that
 the top's tree clocks ahead of its leaf (bit 39 of the merge's input slice
 3) and their latest a memory clock pin (bin bank 2). The tile's figures,
-from its ``clk`` pin, come from the final report of its flow (R34), with a
+from its ``clk`` pin, come from the final report of its flow (R34, R40), with a
 ``BUFx4_ASAP7_75t_R`` driving the pin, which reports SS and FF only.
 
 =====================  ===================  ===================  ===================
 clock                  SS (ps)              TT (ps)              FF (ps)
 =====================  ===================  ===================  ===================
-``clk``, engine        408.7 to 513.0       305.4 to 385.2       246.1 to 313.2
-``reg_clk``, engine    57.2 to 62.7         42.7 to 47.2         34.4 to 38.3
+``clk``, engine        394.4 to 507.0       295.9 to 382.3       239.9 to 312.2
+``reg_clk``, engine    57.1 to 62.6         42.6 to 47.1         34.4 to 38.1
 ``clk``, tile          201.6 to 258.2       not reported         118.4 to 152.2
 =====================  ===================  ===================  ===================
 
 The top's tree is balanced to the tile's insertion delay. From release 1.2
 the core skew across both levels counts the clock pins of all 30 memories
-with the registers. In the flat run of release 1.2 (R36) these sinks of the
-top and the four tiles lie within 420.2 to 514.7 ps at SS, so the core skew
-is 94.5 ps at SS and 61.1 ps at FF, within the specification's 120 ps. The
-registers alone lie within 420.2 to 489.5 ps at SS. In release 1.1 the
-registers' skew was 47.9 ps and 42.4 ps (R29), and with the memories
-counted it was 188.1 ps at SS (R33).
+with the registers. In the flat run of the release run of release 1.2
+(R40) these sinks of the top and the four tiles lie within 406.0 to
+508.0 ps at SS, so the core skew is 102.0 ps at SS and 65.9 ps at FF,
+within the specification's 120 ps. The registers alone lie within 406.0 to
+482.6 ps at SS. In release 1.1 the registers' skew was 47.9 ps and 42.4 ps
+(R29), and with the memories counted it was 188.1 ps at SS (R33).
 
 Release 1.1 gates ``clk`` ahead of every memory and of the larger data
 registers at both levels, through integrated clock gates (specification,
@@ -217,8 +223,8 @@ delay outside the tile is 444 ps in func and 6.0 ns in shift. The sign-off
 configuration and the budget table give a minimum of -10 ps in func and
 -40 ps in shift. The tile's own constraints keep the first minimum of -40 ps
 in func as well, because the tile is closed to that stricter value on purpose.
-In the flat run every tile port group keeps at least 32.3 ps of margin to its
-maximum and 18.0 ps to its minimum in every instance (R29). Every group is
+In the flat run every tile port group keeps at least 32.8 ps of margin to its
+maximum and 12.4 ps to its minimum in every instance (R40). Every group is
 listed in the tile port budget table. The layout constraints bound the top's
 scan enable to 3 ns from its port, its share of the shift period, and its
 tree also reaches the test enable of every clock gate. At the tiles' pins it
@@ -256,9 +262,9 @@ reaches the test enable of every gate, and it is timed there in the mode
 ``shift`` against the 10 ns test clock.
 
 The scan shift simulation of the own checks (``make scan-shift-engine``)
-through every chain of R29's final layout, with each tile simulated from its
-own final netlist, passed in 10,306 shift cycles (``make own-checks`` on the
-build of R29), with every clock gate opened by ``scan_en``. It found every
+through every chain of R40's final layout, with each tile simulated from its
+own final netlist, passed in 10,306 shift cycles (``make own-checks`` in the
+release run R40), with every clock gate opened by ``scan_en``. It found every
 scan flop of both levels on exactly one chain (10,135 in each tile and 19,586
 in the spine). The simulation accepts either polarity at a
 chain's output, so it does not check the inversion.
@@ -268,8 +274,8 @@ Spare cells and metal revisions
 
 From release 1.2 both levels carry spare cells in their base layers, so
 that a later fix can be made in the metal and via layers alone. The figures
-of the own check on the final layouts (R36) are given in the following
-table.
+of the own check on the final layouts (R36, and the same in R40) are given
+in the following table.
 
 ========  ========  ===========  ===========  ============  ===========
 level     clusters  spare cells  area (um2)   share         worst cover
