@@ -89,7 +89,9 @@
       "+test=backpressure +seed=7",
       "+test=full_store +seed=8",
       "+test=parity_n2 +seed=9",
-      "+test=merge_single +seed=10"
+      "+test=merge_single +seed=10",
+      "+test=counters_held +seed=11",
+      "+test=status_drain +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -303,7 +303,7 @@ package ann_model_pkg;
         function void take_beat(logic [127:0] data, logic user, logic last, logic [1:0] dest);
             if (user) begin
                 if (packet_open) begin
-                    close_packet();
+                    close_packet(1'b0);
                 end
                 packet_open = 1'b1;
                 packet_dest = dest;
@@ -333,9 +333,17 @@ package ann_model_pkg;
                         dropped++;
                     end
 
+                    // counted as taken
+                    if (packet_beats == 1) begin
+                        batches_in++;
+                    end
+                    if (packet_beats <= BATCH_BEATS) begin
+                        queries_in += (last && !data[127]) ? 1 : 2;
+                    end
+
                     // a full batch is complete at its last query beat, before TLAST
                     if (packet_beats == BATCH_BEATS) begin
-                        finish_batch(batch_count(BATCH_BEATS));
+                        finish_batch(batch_count(BATCH_BEATS, last));
                         batch_done = 1'b1;
                     end
                 end
@@ -355,27 +363,27 @@ package ann_model_pkg;
             endcase
 
             if (last) begin
-                close_packet();
+                close_packet(1'b1);
             end
         endfunction
 
-        // two queries a beat, less the last upper lane when it is not valid
-        function int batch_count(int beats);
+        // two queries a beat, less the upper lane of a beat with TLAST when it is not valid
+        function int batch_count(int beats, bit at_last);
             int count;
             count = 2 * beats;
-            if (!batch_queries[count - 1][63]) begin
+            if (at_last && !batch_queries[count - 1][63]) begin
                 count--;
             end
             return count;
         endfunction
 
         // a packet ends at TLAST, or early when cut by TUSER
-        function void close_packet();
+        function void close_packet(bit at_last);
             packet_open = 1'b0;
             case (packet_dest)
                 DEST_BATCH: begin
                     if (!batch_done) begin
-                        finish_batch(batch_count(packet_beats));
+                        finish_batch(batch_count(packet_beats, at_last));
                     end
                 end
                 DEST_MAP: begin
@@ -414,8 +422,6 @@ package ann_model_pkg;
             end
             expected_lengths.push_back(count);
             expected_pairs.push_back(batch_map_valid ? pairs : 0);
-            batches_in++;
-            queries_in += count;
 
             // jobs without a round; invalid queries may or may not be binned
             if (batch_map_valid) begin

@@ -1682,6 +1682,95 @@ module ann_engine_tb;
         check_idle_status("parity");
     endtask
 
+    // With the output held, batches 2 and 3 wait for the result halves of
+    // batches 0 and 1, so the first beats of batch 4 wait inside the engine
+    // for a batch table. The counters must show every beat taken at the
+    // port, and a CLEAR must clear them all.
+    task automatic run_counters_held();
+        longint taken;
+        logic [31:0] status;
+        int waited;
+        start_run();
+        make_slab_map(16'd0, 0);
+        push_map(0, 0, 0);
+        wait_idle(IDLE_TIMEOUT, "map");
+        out_mode = OUT_HOLD;
+        for (int b = 0; b < 5; b++) begin
+            batch_buffer.delete();
+            for (int i = 0; i < 40; i++) begin
+                batch_buffer.push_back(slab_query(random_range(0, LEAVES - 1)));
+            end
+            push_batch(0, 0);
+        end
+
+        // until the input stands still and nothing is binned or searched
+        waited = 0;
+        do begin
+            taken = beats_taken;
+            repeat (300) @(negedge clk);
+            waited += 300;
+            reg_read(REG_STATUS, status);
+        end while ((beats_taken != taken || status[4:3] != 2'b00) && waited < IDLE_TIMEOUT);
+        if (model.batches_in != 5 || input_queue.size() == 0) begin
+            fail($sformatf("%0d batches begun and %0d beats left with the output held, expected 5 and some",
+                           model.batches_in, input_queue.size()));
+        end
+        reg_expect(REG_BATCHES_IN, model.batches_in, "BATCHES_IN with beats held");
+        reg_expect(REG_QUERIES_IN, model.queries_in, "QUERIES_IN with beats held");
+        reg_expect(REG_DROPPED, model.dropped, "DROPPED with beats held");
+
+        // JOBS and ROUNDS of batches searched across the CLEAR are not modelled
+        clear_counters();
+        out_mode = OUT_READY;
+        wait_idle(IDLE_TIMEOUT, "held batches");
+        reg_expect(REG_BATCHES_IN, model.batches_in, "BATCHES_IN after a CLEAR with beats held");
+        reg_expect(REG_BATCHES_OUT, model.batches_out, "BATCHES_OUT after a CLEAR with beats held");
+        reg_expect(REG_QUERIES_IN, model.queries_in, "QUERIES_IN after a CLEAR with beats held");
+        reg_expect(REG_DROPPED, model.dropped, "DROPPED after a CLEAR with beats held");
+        check_idle_status("CLEAR with beats held");
+    endtask
+
+    // The output is let go one beat at a time, with STATUS read between, so
+    // no beat moves during a read. Bit 5 stays set while a result is unsent.
+    task automatic run_status_drain();
+        logic [31:0] status;
+        int waited;
+        start_run();
+        make_slab_map(16'd0, 0);
+        push_map(0, 0, 0);
+        wait_idle(IDLE_TIMEOUT, "map");
+        out_mode = OUT_HOLD;
+        batch_buffer.delete();
+        for (int i = 0; i < 40; i++) begin
+            batch_buffer.push_back(slab_query(random_range(0, LEAVES - 1)));
+        end
+        push_batch(0, 0);
+        waited = 0;
+        while (m_axis_tvalid !== 1'b1 && waited < IDLE_TIMEOUT) begin
+            @(negedge clk);
+            waited++;
+        end
+        repeat (200) @(negedge clk);
+
+        // one beat a step
+        while (model.expected_lengths.size() > 0) begin
+            reg_read(REG_STATUS, status);
+            if (status[5] !== 1'b1) begin
+                fail($sformatf("STATUS %h shows no batch draining with %0d results unsent", status,
+                               model.expected_lengths[0] - out_beat));
+            end
+            out_mode = OUT_READY;
+            @(posedge clk);
+            @(negedge clk);
+            out_mode = OUT_HOLD;
+            repeat (50) @(negedge clk);
+        end
+        out_mode = OUT_READY;
+        wait_idle(IDLE_TIMEOUT, "status drain");
+        check_counters("status drain");
+        check_idle_status("status drain");
+    endtask
+
     // The copied case's floor: the derived 444 pairs a kcycle, less the start
     // and the end of the search, when fewer than four tiles deliver.
     localparam real COPY_RATE_MIN = 420.0;
@@ -1779,6 +1868,8 @@ module ann_engine_tb;
             "full_store":       run_full_store();
             "parity_n2":        run_parity_n2();
             "merge_single":     run_merge_single();
+            "counters_held":    run_counters_held();
+            "status_drain":     run_status_drain();
             default:            fail({"unknown run ", test_name});
         endcase
 

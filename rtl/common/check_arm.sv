@@ -5,7 +5,9 @@
 // From a random start the synchronized reset can read low before any reset
 // has reached the logic, and its first edges can show state that no reset
 // has cleared. The assertions therefore wait for 16 edges in a row with the
-// reset high. The shortest legal reset gives the tile's logic 57 of them.
+// reset high. The shortest legal reset, 64 edges, less the 9 edges of the
+// tile's row in the Reset lengths table, leaves the tile's logic at least 55
+// of them.
 // Only assertions read the flag, so synthesis removes it.
 module check_arm (
     input  logic clk,

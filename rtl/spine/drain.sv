@@ -155,7 +155,6 @@ module drain (
     logic        stage2_valid;
     logic        read_any;
 
-    assign draining = running;
     assign read_macro = read_index[0];
     assign room = 3'(buffer_count + 3'(stage1_valid) + 3'(stage2_valid)) < 3'(BUFFER_DEPTH);
     assign read_any = running && !reads_issued && room && !merge_en[read_macro];
@@ -359,6 +358,11 @@ module drain (
     );
 
     assign buffer_take = buffer_valid && out_ready;
+
+    // A batch drains from the start of its read-out until its last beat is
+    // taken: every beat in the read stages, the buffer and the output slice
+    // belongs to a batch whose read-out has begun.
+    assign draining = running || stage1_valid || stage2_valid || buffer_valid || m_axis_tvalid;
     assign m_axis_tlast = out_beat[65];
     assign m_axis_tuser = out_beat[64];
     assign m_axis_tdata = out_beat[63:0];

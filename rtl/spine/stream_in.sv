@@ -166,7 +166,7 @@ module stream_in (
     assign walk_first  = start_walk;
     assign walk_close  = cut_walk | head_last | (body_walk & (beat_count == BATCH_BEATS - 13'd1));
 
-    // The upper lane of a batch's last beat is no query when its bit 63 is clear.
+    // The upper lane of a beat with TLAST is no query when its bit 63 is clear.
     assign walk_lanes = cut_walk ? 2'b00 : {~(head_last & ~head_data[127]), 1'b1};
 
     // Map packets wait until every batch ahead of them has been searched.
@@ -222,15 +222,48 @@ module stream_in (
     // Events
     // ----------------------------------------------------------------------
 
+    // The counters count a beat at the edge at which the port takes it. A beat
+    // can then wait in the buffer for as long as the walker is held, so the
+    // port keeps a packet state of its own, in the order in which beats are
+    // taken: whether a packet is open, its kind, and how many of its beats
+    // have been taken, held once it reaches the map packet's length.
+    logic        port_open;
+    logic [1:0]  port_kind;
+    logic [12:0] port_beats;
+    logic [1:0]  beat_kind;
+    logic [12:0] beat_index;
+    logic        beat_query;
+    logic        beat_map;
+
+    assign beat_kind  = s_axis_tuser ? (s_axis_tdest[1] ? KIND_DROP : {1'b0, s_axis_tdest[0]})
+                                     : (port_open ? port_kind : KIND_DROP);
+    assign beat_index = s_axis_tuser ? 13'd0 : port_beats;
+    assign beat_query = (beat_kind == KIND_QUERY) & (beat_index < BATCH_BEATS);
+    assign beat_map   = (beat_kind == KIND_MAP) & (beat_index < MAP_BEATS);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            port_open <= 1'b0;
+            port_kind <= KIND_DROP;
+            port_beats <= 13'd0;
+        end else if (take) begin
+            port_open <= (s_axis_tuser | port_open) & ~s_axis_tlast;
+            port_kind <= beat_kind;
+            port_beats <= beat_index + {12'd0, beat_index < MAP_BEATS};
+        end
+    end
+
+    // Of a query beat with TLAST, the upper lane counts only with bit 63 set.
     always_ff @(posedge clk) begin
         if (rst) begin
             ev_batch_in <= 1'b0;
             ev_queries_in <= 2'd0;
             ev_drop <= 1'b0;
         end else begin
-            ev_batch_in <= walk_fire & walk_first;
-            ev_queries_in <= (walk_fire & ~cut_walk) ? {walk_lanes[1], ~walk_lanes[1]} : 2'd0;
-            ev_drop <= start_drop | body_drop;
+            ev_batch_in <= take & s_axis_tuser & (s_axis_tdest == 2'd0);
+            ev_queries_in <= (take & beat_query) ? {~(s_axis_tlast & ~s_axis_tdata[127]),
+                                                      s_axis_tlast & ~s_axis_tdata[127]} : 2'd0;
+            ev_drop <= take & ~beat_query & ~beat_map;
         end
     end
 
