@@ -118,9 +118,10 @@ reg_clk    SoC control fabric                   5 ns        10 ns       asynchro
                                                                         and scan chain 19 only
 =========  ===================================  ==========  ==========  ======================================
 
-Every crossing between the clocks is inside the register port, through its
-synchronizers. The insertion delay from each clock port to the registers is
-given in the following table. The engine's figures come from the views run
+Either clock may run slower than its nominal period, provided ``clk`` runs at
+least four times as fast as ``reg_clk``. Every crossing between the clocks is
+inside the register port, through its synchronizers. The insertion delay from
+each clock port to the registers is given in the following table. The engine's figures come from the views run
 of R40, for a zero slew at the port and without OCV, and each Liberty view holds
 them as a table over the slew at the port. The ``clk`` figures of the engine
 include the tile's own tree. Their earliest pin is the one register that
@@ -165,9 +166,9 @@ passes a two-flop synchronizer on its own clock, which synchronizes assertion
 and release, and no flip-flop of the engine has an asynchronous reset. The
 minimum lengths, derived in the specification, section Reset lengths, are
 given in the following table. They count edges of both clocks, so both clocks
-must run while a reset is asserted. Every clock gate is open while
-``rst_n`` is in effect, so the lengths hold for the registers behind the
-gates as well.
+must run while a reset is asserted. ``reg_clk`` may stop between accesses while
+neither reset is asserted. Every clock gate is open while ``rst_n`` is in
+effect, so the lengths hold for the registers behind the gates as well.
 
 =========  ===================  ==================================  ===================
 reset      clears               minimum length                      at nominal clocks

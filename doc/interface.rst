@@ -243,10 +243,10 @@ synchronizer latencies in section Reset lengths.
 =========================  ======================================================================
 event                      seen at the ports
 =========================  ======================================================================
-``rst_n`` asserted         after the synchronizer latency ``s_axis_tready``, ``m_axis_tvalid``
-                           and every tile link's valid and ready fall at one ``clk`` edge. A
-                           packet being taken is lost, and an output batch being sent ends
-                           without TLAST.
+``rst_n`` asserted         after the synchronizer latency ``s_axis_tready`` and ``m_axis_tvalid``
+                           fall at one ``clk`` edge, and the tile's side of every tile link
+                           (its valid and ready) four ``clk`` edges later. A packet being
+                           taken is lost, and an output batch being sent ends without TLAST.
 ``rst_n`` released         ``s_axis_tready`` stays low until the result memory is initialized.
                            Beats are then taken, and dropped up to the first one with TUSER
                            set. The next output beat is the first beat of a batch.

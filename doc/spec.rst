@@ -111,15 +111,16 @@ TDEST  packet           beats
 
 In a query batch, beat b carries query 2b in bits 63:0 and query 2b + 1 in
 bits 127:64. The query index is its position in the batch. The batch holds 2B
-queries, where B is its beat count, except that the upper lane of the last
-beat is not a query when its bit 63 is clear. Beats past the 1,024th are
-dropped up to TLAST and counted in ``DROPPED``.
+queries, where B is its beat count, except that the upper lane of a beat
+with TLAST is not a query when its bit 63 is clear. A batch cut by TUSER or by
+the 1,024-beat limit keeps both lanes of its last beat. Beats past the
+1,024th are dropped up to TLAST and counted in ``DROPPED``.
 
 In a map packet, the tree beats carry 64 lanes of 32 bits, lane n in bits
 32(n mod 4) + 31 down to 32(n mod 4) of tree beat n / 4. Lane 0 bits 15:0 hold
-the margin, and lanes 1 to 63 hold the tree nodes. Point beat k carries point
-2k in bits 63:0 and point 2k + 1 in bits 127:64. Point p belongs to leaf
-p / 128. Software pads short leaves with invalid points. A map packet that
+the margin, and lane 0 bits 31:16 are ignored. Lanes 1 to 63 hold the tree
+nodes. Point beat k carries point 2k in bits 63:0 and point 2k + 1 in bits
+127:64. Point p belongs to leaf p / 128. Software pads short leaves with invalid points. A map packet that
 ends early leaves the map not valid, and beats past the 4,112th are dropped up
 to TLAST.
 
@@ -174,6 +175,14 @@ address    name         access  contents
                                 15:0, axis 17:16
 =========  ===========  ======  ====================================================
 
+Bits that the table does not name read zero.
+
+Bit 3 is set while the walker bins a batch, bit 4 from the claim of its result
+half until its last result is merged, and bit 5 from the start of its drain
+until its last result beat is taken. A batch that waits for a batch table or a
+result half shows in none of these bits, while the batch that it waits for
+does.
+
 The revision field (ID bits 7:0) reads 0x01 in release 1.2, so ID reads
 0x414E_4E01 as in earlier releases. Each bit comes from a pair of a tie-high
 and a tie-low cell that stand side by side in one row, with the bit's net on
@@ -218,10 +227,12 @@ reg_rst_n   the ``reg_clk`` side of the register port                        5 `
 
 While ``rst_n`` is in effect, ``s_axis_tready``, ``m_axis_tvalid`` and the
 valid and ready of every tile link are low, so no transfer is taken by logic in
-reset. The synchronized reset reaches the port handshakes and the logic behind
-them at the same edge. Every clock gate is open while the core reset is in
-effect (section Clock gates), and registers behind a gate take the reset at
-the same edge as the others. A packet cut by the reset is lost. An output
+reset. The synchronized reset reaches the engine's port handshakes and the
+spine's logic behind them at the same edge. Each tile takes it from the
+spine's tile reset register through its own synchronizer, so the tile's side
+of each link (its valid and ready) falls four ``clk`` edges later. Every
+clock gate is open while the core reset is in effect (section Clock gates),
+and registers behind a gate take the reset at the same edge as the others. A packet cut by the reset is lost. An output
 batch cut by the reset is lost without TLAST.
 
 After a core reset the engine writes the empty value into every entry of both
@@ -269,10 +280,12 @@ tables is a linked list of chunks with its count and tail in flops. Each
 chunk's first word holds a link to the previous chunk of its leaf in the
 spare bits 63:61 and 59 of both entries, and the query feed restores the
 parity bit from the job. A job reads its bin from the tail back. Binning
-sustains one entry a cycle for a single hot leaf and for leaves spread
-evenly: the beats of a batch of E entries are all taken within E + 32 cycles
-of its first beat, the 32 cycles covering the walker and bin-store pipeline. A sequence that puts every write on one bank can bring it down to two
-thirds of an entry a cycle.
+sustains one entry a cycle for a single hot leaf and for entries whose leaves
+take turns in a fixed order: the beats of a batch of E entries are all taken
+within E + 32 cycles of its first beat, the 32 cycles covering the walker and
+bin-store pipeline. A beat's entries are binned in the order lower query, its
+copy, upper query, its copy. A sequence that puts every write on one bank can
+bring it down to two thirds of an entry a cycle.
 
 An entry that fits in its leaf's tail chunk is binned whether or not a chunk
 is free. When an entry needs a new chunk, no chunk is free and the searching
@@ -397,8 +410,10 @@ reg_clk    register port clock, asynchronous        5 ns        10 ns
 The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. The mode
 ``shift`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that the
 shift paths (``scan_en`` at 1) and the capture paths (``scan_en`` at 0) are
-both timed against the 10 ns test clock. Uncertainty is 20 ps for setup and
-8 ps for hold on every clock in every mode. Flip-flops use synchronous resets
+both timed against the 10 ns test clock. Either clock may run slower than its
+nominal period, provided ``clk`` runs at least four times as fast as
+``reg_clk``. Uncertainty is 20 ps for setup and 8 ps for hold on every clock
+in every mode. Flip-flops use synchronous resets
 from the synchronizers, because the kit's scan flops have no asynchronous
 reset. Chains never mix clocks, so no lockup latch is needed. Each tile has
 four chains (``scan_in[4t + 3:4t]`` for tile t). The spine's own flops on
@@ -1136,12 +1151,16 @@ table.
 =========  =============  =======  ====================================================  =====
 reset      side           clock    terms                                                 edges
 =========  =============  =======  ====================================================  =====
-rst_n      core           clk      arrival 1, two synchronizer flops 2, output flop 1,   7
-                                   tile reset register and tile boundary flop 2, one
-                                   edge in reset 1
-rst_n      register port  reg_clk  arrival 1, two synchronizer flops 2, register         5
-                                   behind them 1, one edge at which the acknowledge is
-                                   withheld and the access marked to be sent again 1
+rst_n      core           clk      arrival 1, two synchronizer flops 2, output flop 1,   9
+                                   tile reset register 1, the tile's two synchronizer
+                                   flops and output flop 3, one edge in reset 1
+rst_n      register port  reg_clk  arrival 1 of the core side's in-reset flag, which     5
+                                   rises one ``clk`` edge after the core's own
+                                   synchronizer (this side does not synchronize
+                                   ``rst_n`` itself), two synchronizer flops 2,
+                                   register behind them 1, one edge at which the
+                                   acknowledge is withheld and the access marked to be
+                                   sent again 1
 reg_rst_n  register port  reg_clk  arrival 1, two synchronizer flops 2, output flop 1,   5
                                    one edge in reset 1
 reg_rst_n  core           clk      arrival 1, two synchronizer flops 2, one edge at      4
@@ -1152,7 +1171,7 @@ reg_rst_n  core           clk      arrival 1, two synchronizer flops 2, one edge
 The core reset must also be seen by the ``reg_clk`` side, or an access in
 flight would be lost on the core side while the ``reg_clk`` side waits for it.
 At the nominal clocks those 5 ``reg_clk`` cycles are 25 ns, or 33.8 ``clk``
-cycles. A core reset of 64 ``clk`` cycles (47.4 ns) covers the 7 ``clk`` edges
+cycles. A core reset of 64 ``clk`` cycles (47.4 ns) covers the 9 ``clk`` edges
 and the 25 ns with almost two to one margin, and the second term of the rule
 keeps the ``reg_clk`` side covered when ``reg_clk`` runs slower than 200 MHz. The
 result memory is initialized after the release, so its 2,048 cycles are not
