@@ -25,12 +25,12 @@ cts-engine: $(ENGINE_CTS).odb
 
 $(ENGINE)/cts/inputs.sum: SUM_SETTINGS = $(CELL_DONT_USE) | $(TOOL_VERSIONS) | $(THREADS)
 $(ENGINE)/cts/inputs.sum: FORCE $(ENGINE_SPARES).odb $(ENGINE_SDCS) $(ENGINE_TILE_VIEWS) $(ENGINE_BACKEND) \
-                          $(PNR_REPAIR_HOOK) flow/engine/cts.tcl
+                          $(PNR_REPAIR_HOOK) flow/engine/cts.tcl flow/common/spare_cells.tcl
 	$(input_sum)
 
 $(ENGINE_CTS).odb: $(ENGINE)/cts/inputs.sum
 	$(call engine_stage,$(ENGINE_CORNER_VARS) $(ENGINE_REPAIR_VARS) STAGE_IN=$(ENGINE_SPARES).odb,flow/engine/cts.tcl)
-	@grep -h -E "^(tree|repaired|clock|cells):" $(basename $@).log
+	@grep -h -E "^(tree|spares|repaired|clock|cells):" $(basename $@).log
 
 # =============================================================== routing
 route-engine: $(ENGINE_ROUTED).odb

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common spare_cells.tcl]
 
 set block [ord::get_db_block]
 set out   $::env(STAGE_OUT)
@@ -288,8 +289,68 @@ puts "tree: [llength $moved] launch registers clocked ahead of their leaves"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# ================================================================ spares
+# The tree and its repair add buffers where the spares stage found no
+# logic, such as wire buffers in the channels between the tiles. Every
+# cell then more than the stage's cover from a complete cluster gets a
+# cluster of its own nearby, before the routes are drawn.
+proc top_up_spares {block cover} {
+    set dbu [$block getDbUnitsPerMicron]
+    set cover [expr {round($cover * $dbu)}]
+    set reach [expr {round(10.0 * $dbu)}]
+    set ::spare_bucket_size [expr {$cover + round(4.0 * $dbu)}]
+    set ::spare_buckets {}
+    set ::spare_row_map [spare_rows $block]
+    set ::spare_taken [spare_obstacles $block $::spare_row_map]
+
+    set clusters {}
+    set number 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_([0-9]+)_} [$inst getName] -> index]} {
+            lassign [spare_box [$inst getBBox]] lx ly ux uy
+            dict lappend clusters $index [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
+            set number [expr {max($number, $index + 1)}]
+        }
+    }
+    set size [expr {[llength $::spare_roles] / 4}]
+    dict for {index centres} $clusters {
+        if {[llength $centres] != $size} {
+            error "spares: cluster $index has [llength $centres] cells, not $size"
+        }
+        spare_add_cover $index $centres
+    }
+
+    set added 0
+    set stranded {}
+    foreach cell [spare_logic_centres $block] {
+        lassign $cell x y name
+        set distance [spare_cover_distance $x $y]
+        if {$distance ne "" && $distance <= $cover} {
+            continue
+        }
+        set place [spare_find_shape $block $x $y [expr {2 * $reach}]]
+        if {$place eq ""} {
+            lappend stranded $name
+            continue
+        }
+        lassign $place px py rows
+        spare_add_cover $number [spare_cluster $block $number $px $py $rows]
+        incr number
+        incr added
+    }
+    if {[llength $stranded]} {
+        error "spares: no room for a cluster near [llength $stranded] cells, such as [lindex $stranded 0]"
+    }
+    puts "spares: [dict size $clusters] clusters before the tree, $added added for cells beyond [format %.1f [expr {double($cover) / $dbu}]] um"
+}
+top_up_spares $block $spare_cover
+global_connect
+
 detailed_placement
 check_placement
+if {[report_spares $block $spare_limit]} {
+    error "spares: cells beyond $spare_limit um of a complete cluster after the tree"
+}
 estimate_parasitics -placement
 report_corners repaired
 report_tile_arrivals repaired
