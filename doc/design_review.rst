@@ -403,10 +403,15 @@ c16aee1.
      - The project's own check reads each level's final DEF and fails on
        any cell without a complete cluster within 20 um (make
        spare-cover, in make signoff and CI). The stage keeps 4 um in hand
-       by covering every cell within 16 um.
+       by covering every cell within 16 um. The top's clock-tree stage,
+       after its repair, gives every cell then beyond 16 um a cluster of
+       its own and stops on any cell beyond 20 um.
      - spare-cover at both levels; spare-cover-bad with one region's
-       spares cut away must fail
-     - passed (R36)
+       spares cut away must fail; the clock-tree stage's own stop
+     - passed (R36, R43); failed in R41 on a wire buffer of the top's
+       tree-stage repair in the channel between tiles 0 and 1, 27.43 um
+       from any cluster, before the clock-tree stage topped up the
+       cover
    * - R33
      - The flat run counts every register clock pin against those on a
        rising clk or reg_clk edge. The spare flops have their clock tied
@@ -460,9 +465,9 @@ c16aee1.
        checks are run on the final layouts.
      - sign-off structure, equiv, rtl, clocks, constrained and electrical
        checks at both levels; own equivalence of both levels
-     - passed (R34, R36, R37, R39, R40); the top's clocks check failed in
-       R37 on 7 register clock pins behind a bank's read gate, not on a
-       spare, and passed in R39 and R40 with the slow leaves sized up
+     - passed (R34, R36, R37, R39, R40, R42, R44); the top's clocks check
+       failed in R37 on 7 register clock pins behind a bank's read gate,
+       not on a spare, and passed from R39 on with the slow leaves sized up
    * - R38
      - The spare flops carried no dont_touch, on a note that the tree
        builder stops at a flop under dont_touch. Their clock pins are on a
@@ -489,8 +494,8 @@ c16aee1.
        value. The specification says which layers a revision changes.
      - spares stage; spare-cover at the top; id-read and id-read-bad;
        sign-off equiv and rtl
-     - passed (R36, R37, R39, R40); id-read is a zero-delay run, so the
-       crossing's timing rests on the sign-off crossings check
+     - passed (R36, R37, R39, R40, R43, R44); id-read is a zero-delay run,
+       so the crossing's timing rests on the sign-off crossings check
    * - R40
      - The new checks (the stage's own stops, the spare cover, the memory
        count of the flat run) were not seen to fail.

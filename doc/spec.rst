@@ -183,14 +183,15 @@ until its last result beat is taken. A batch that waits for a batch table or a
 result half shows in none of these bits, while the batch that it waits for
 does.
 
-The revision field (ID bits 7:0) reads 0x01 in release 1.2, so ID reads
-0x414E_4E01 as in earlier releases. Each bit comes from a pair of a tie-high
+The revision field (ID bits 7:0) reads 0x01 in release 1.2 and in the
+present layout, so ID reads 0x414E_4E01 as in earlier releases. Each bit comes from a pair of a tie-high
 and a tie-low cell that stand side by side in one row, with the bit's net on
 one of them (module ``revision_bit``). A later revision in metal only moves
 that connection to the other cell of the pair, 0.16 um away, and changes no
-base layer (section Spare cells). In the layout of release 1.2 each bit's
-net runs on M1 and M2 from its tie cell, with V1 vias (bit 0 also on M3),
-so the move changes M1, V1 and M2 beside the pair and nothing below.
+base layer (section Spare cells). In the present layout (R43) each bit's
+net runs on M1 and M2 from its tie cell, with V1 vias (bit 2 also on M3),
+so the move changes M1, V1 and M2 beside the pair and nothing below. In the
+layout of release 1.2 bit 0 was the one that also ran on M3.
 
 The project's own check ``make id-read`` reads ID through the register port
 on the top's final netlist and expects 0x414E_4E01. A copy of that netlist
@@ -567,21 +568,21 @@ each memory's arrival with the earliest leaf that clocks registers. A memory
 that runs more than 20 ps ahead of that leaf has its gate hung again at the
 nearest leaf that clocks registers, on the leaf net or on the net ahead of
 it, whichever brings the memory nearer the mean arrival of those leaves. In
-release 1.2 this moved map bank 4 (from 365.4 to 505.5 ps at SS) and bin
-bank 1 (from 429.8 to 497.5 ps). No memory is clocked early or late for the
+the present layout (R43) this moves map bank 4 (from 365.7 to 488.5 ps at
+SS) and map bank 5 (from 368.8 to 494.2 ps). No memory is clocked early or late for the
 timing of its paths, and each memory trails the registers by about its
 gate's delay into the memory's clock pin.
 
-One register is clocked early by design. The merge's pick reads the words
-of four input slices that stand beside the strips, up to 200 um away, and
-after repair at the tree stage the launch register of a pick path that
-still fails is clocked from the net ahead of its leaf, provided its own
+A launch register may be clocked early by design. The merge's pick reads
+the words of four input slices that stand beside the strips, up to 200 um
+away, and after repair at the tree stage the launch register of a pick path
+that still fails is clocked from the net ahead of its leaf, provided its own
 input keeps 50 ps of setup slack. It may lead its leaf by at most 40 ps,
 and buffers on its clock pin take back any more, so that it stays within
-the 120 ps with the latest memory. In release 1.2 this is one register,
-bit 39 of input slice 3 (``u_back.u_merge.g_input[3].u_slice.out_data[39]``),
-30.3 ps ahead of its leaf behind one buffer at the tree stage. Hold repair
-follows the move.
+the 120 ps with the latest memory. Hold repair follows the move. In the
+layout of release 1.2 this moved one register, bit 39 of input slice 3,
+30.3 ps ahead of its leaf. In the present layout (R43) the step moves no
+register.
 
 A leaf whose net runs along a narrow channel between macro columns can
 reach its registers slower once routed than the tree's aim of 60 ps. The
@@ -850,13 +851,18 @@ pitch squares around it is dropped, so that the clusters follow the logic.
 Every cell that is then more than 16 um from a complete cluster gets a
 cluster of its own nearby. A cluster is placed on sites clear of fixed cells
 and blockages and within a row segment, and is then fixed. The logic cells
-that it overlaps are moved aside when the level is legalized again. Fixed placement keeps repair, the clock
-tree, the router and fill from moving them, and every spare cell and tie
+that it overlaps are moved aside when the level is legalized again. Fixed
+placement keeps repair, the clock tree, the router and fill from moving them, and every spare cell and tie
 net is also marked dont_touch, so that repair neither sizes, buffers nor
 removes them. The spare flops' clock pins are on the tie-low net and not
-on a clock net, so the tree builder does not reach them. The 4 um between the stage's 16 um and the limit of 20 um is left
-for the buffers and moves of the later stages. The same stage places the
-revision pairs at the top, each beside the cell that carries its net.
+on a clock net, so the tree builder does not reach them. The 4 um between
+the stage's 16 um and the limit of 20 um is left for the buffers and moves of
+the later stages. At the top, the tree and its repair can also put buffers
+where the spares stage found no logic, such as the channels between the
+tiles, so the clock-tree stage, after its repair, gives every cell then more
+than 16 um from a complete cluster a cluster of its own in the same way, and
+stops on any cell beyond 20 um. The spares stage also places the revision
+pairs at the top, each beside the cell that carries its net.
 
 The cover rule is that every placed standard cell of a level has a complete
 cluster within 20 um, Manhattan distance from cell centre to cell centre.
