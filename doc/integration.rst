@@ -21,14 +21,22 @@ at its ports in the Shenyangite-ANN engine interface.
 Release 1.1 is commit 8d7924e. It adds clock gates at both levels (section
 Clocks). Release 1.2 is commit 3a9b111. It adds spare cells and a revision
 field in metal at both levels, and counts the memories' clock pins in the
-core skew (section Spare cells and metal revisions). Both levels give
+core skew (section Spare cells and metal revisions). Both levels gave
 SIGNOFF PASS on their whole runs (R34, R39) and on the release runs of R40.
-The views described here come from the layouts of R40, and the figures of
+
+After release 1.2 the spine's ``BATCHES_IN``, ``QUERIES_IN`` and
+``DROPPED`` count each beat at the edge at which the port takes it, and
+STATUS bit 5 stays set until the last result beat of a batch is taken
+(interface, section Registers). The tile is unchanged, and the top was laid
+out again from the mended RTL. At this commit both levels give SIGNOFF PASS
+on their whole runs (R42 tile, R44 top). ID still reads 0x414E_4E01, so
+software cannot tell this design from release 1.2 by reading ID. The views
+described here come from the layouts of R42 and R43, and the figures of
 earlier releases are named with their runs where they are kept for
 comparison.
 
 Unless a run is named, a figure in these notes comes from the views run of
-R40, which is ``make views`` on those two layouts (section Hand-off views).
+R43, which is ``make views`` on those two layouts (section Hand-off views).
 
 Outline and pins
 ================
@@ -85,17 +93,18 @@ must be budgeted apart from them.
 =====  =====  =========  ==========================  ===
 level  share  drop (mV)  measured                    run
 =====  =====  =========  ==========================  ===
-tile   1.0%   6.3        0.54% VDD, 0.55% VSS        R40
-top    2.0%   12.6       1.38% VDD, 1.47% VSS        R40
+tile   1.0%   6.3        0.54% VDD, 0.55% VSS        R42
+top    2.0%   12.6       1.01% VDD, 0.90% VSS        R44
 =====  =====  =========  ==========================  ===
 
 The grid's M5 straps stop short of the pins, so the edge rows under the
 south and north pin bands are cut and hold no cells (runs, record R23).
 
-In the sustained workloads at SS, release 1.2 draws 214.84 mW in the top
-with its four tiles and 31.79 mW in one tile (R40), against targets of
-251.5 mW and 32.2 mW. Release 1.1 drew 214.5 mW (R31) and 31.74 mW (R30),
-and release 1.0 314.4 mW (R24) and 40.27 mW (R20). The spare cells add
+In the sustained workloads at SS, the layouts at this commit draw 214.94 mW
+in the top with its four tiles (R44) and 31.79 mW in one tile (R42),
+against targets of 251.5 mW and 32.2 mW. Release 1.2 drew 214.84 mW and
+31.79 mW (R40), release 1.1 214.5 mW (R31) and 31.74 mW (R30), and release
+1.0 314.4 mW (R24) and 40.27 mW (R20). The spare cells add
 leakage only.
 
 Every power figure and the drops of both levels are estimates. The memories' share of the
@@ -121,31 +130,32 @@ reg_clk    SoC control fabric                   5 ns        10 ns       asynchro
 Either clock may run slower than its nominal period, provided ``clk`` runs at
 least four times as fast as ``reg_clk``. Every crossing between the clocks is
 inside the register port, through its synchronizers. The insertion delay from
-each clock port to the registers is given in the following table. The engine's figures come from the views run
-of R40, for a zero slew at the port and without OCV, and each Liberty view holds
-them as a table over the slew at the port. The ``clk`` figures of the engine
-include the tile's own tree. Their earliest pin is the one register that
-the top's tree clocks ahead of its leaf (bit 39 of the merge's input slice
-3) and their latest a memory clock pin (bin bank 2). The tile's figures,
-from its ``clk`` pin, come from the final report of its flow (R34, R40), with a
+each clock port to the registers is given in the following table. The
+engine's figures come from the views run of R43, for a zero slew at the port
+and without OCV, and each Liberty view holds them as a table over the slew
+at the port. The ``clk`` figures of the engine include the tile's own tree.
+Their earliest pin is tile 2's earliest register at SS and a register of
+strip 0's query slice at TT and FF, and their latest a memory clock pin
+(result macro 1 at SS, bin bank 2 at TT and FF). The tile's figures, from
+its ``clk`` pin, come from the final report of its flow (R34, R42), with a
 ``BUFx4_ASAP7_75t_R`` driving the pin, which reports SS and FF only.
 
 =====================  ===================  ===================  ===================
 clock                  SS (ps)              TT (ps)              FF (ps)
 =====================  ===================  ===================  ===================
-``clk``, engine        394.4 to 507.0       295.9 to 382.3       239.9 to 312.2
-``reg_clk``, engine    57.1 to 62.6         42.6 to 47.1         34.4 to 38.1
+``clk``, engine        409.8 to 493.5       304.1 to 363.6       242.5 to 293.9
+``reg_clk``, engine    58.0 to 63.5         43.4 to 48.0         35.1 to 39.1
 ``clk``, tile          201.6 to 258.2       not reported         118.4 to 152.2
 =====================  ===================  ===================  ===================
 
 The top's tree is balanced to the tile's insertion delay. From release 1.2
 the core skew across both levels counts the clock pins of all 30 memories
-with the registers. In the flat run of the release run of release 1.2
-(R40) these sinks of the top and the four tiles lie within 406.0 to
-508.0 ps at SS, so the core skew is 102.0 ps at SS and 65.9 ps at FF,
-within the specification's 120 ps. The registers alone lie within 406.0 to
-482.6 ps at SS. In release 1.1 the registers' skew was 47.9 ps and 42.4 ps
-(R29), and with the memories counted it was 188.1 ps at SS (R33).
+with the registers. In the flat run of R43 these sinks of the top and the
+four tiles lie within 423.1 to 496.3 ps at SS, so the core skew is 73.2 ps at
+SS and 46.1 ps at FF, within the specification's 120 ps. The registers alone
+lie within 423.1 to 472.1 ps at SS. The layout of release 1.2 gave 102.0 ps
+and 65.9 ps (R40). In release 1.1 the registers' skew was 47.9 ps and
+42.4 ps (R29), and with the memories counted it was 188.1 ps at SS (R33).
 
 Release 1.1 gates ``clk`` ahead of every memory and of the larger data
 registers at both levels, through integrated clock gates (specification,
@@ -224,8 +234,8 @@ delay outside the tile is 444 ps in func and 6.0 ns in shift. The sign-off
 configuration and the budget table give a minimum of -10 ps in func and
 -40 ps in shift. The tile's own constraints keep the first minimum of -40 ps
 in func as well, because the tile is closed to that stricter value on purpose.
-In the flat run every tile port group keeps at least 32.8 ps of margin to its
-maximum and 12.4 ps to its minimum in every instance (R40). Every group is
+In the flat run every tile port group keeps at least 61.1 ps of margin to its
+maximum and 9.8 ps to its minimum in every instance (R43). Every group is
 listed in the tile port budget table. The layout constraints bound the top's
 scan enable to 3 ns from its port, its share of the shift period, and its
 tree also reaches the test enable of every clock gate. At the tiles' pins it
@@ -235,15 +245,15 @@ Scan
 ====
 
 The engine has 20 scan chains, which are listed in the following table with
-their lengths in the final layout of R29. Chains never mix clocks, so no
+their lengths in the final layout of R43. Chains never mix clocks, so no
 lockup latch is needed.
 
 =======  ===========================  =======  ======================
 chains   contents                     clock    length (flops)
 =======  ===========================  =======  ======================
 0 to 15  tile t chain c at 4t + c     clk      2,534, and 2,533 on c = 3
-16       spine                        clk      6,473
-17, 18   spine                        clk      6,472 each
+16, 17   spine                        clk      6,478 each
+18       spine                        clk      6,477
 19       register port                reg_clk  169
 =======  ===========================  =======  ======================
 
@@ -263,11 +273,11 @@ reaches the test enable of every gate, and it is timed there in the mode
 ``shift`` against the 10 ns test clock.
 
 The scan shift simulation of the own checks (``make scan-shift-engine``)
-through every chain of R40's final layout, with each tile simulated from its
-own final netlist, passed in 10,306 shift cycles (``make own-checks`` in the
-release run R40), with every clock gate opened by ``scan_en``. It found every
-scan flop of both levels on exactly one chain (10,135 in each tile and 19,586
-in the spine). The simulation accepts either polarity at a
+through every chain of R43's final layout, with each tile simulated from its
+own final netlist, passed in 10,314 shift cycles (``make own-checks``, R43),
+with every clock gate opened by ``scan_en``. It found every scan flop of
+both levels on exactly one chain (10,135 in each tile and 19,602 in the
+spine). The simulation accepts either polarity at a
 chain's output, so it does not check the inversion.
 
 Spare cells and metal revisions
@@ -275,14 +285,14 @@ Spare cells and metal revisions
 
 From release 1.2 both levels carry spare cells in their base layers, so
 that a later fix can be made in the metal and via layers alone. The figures
-of the own check on the final layouts (R36, and the same in R40) are given
-in the following table.
+of the own check on the final layouts of R43 are given in the following
+table.
 
 ========  ========  ===========  ===========  ============  ===========
 level     clusters  spare cells  area (um2)   share         worst cover
 ========  ========  ===========  ===========  ============  ===========
 tile      46        506          63.7         0.86%         16.20 um
-engine    220       2,420        304.7        1.64%         16.36 um
+engine    232       2,552        321.3        1.84%         15.98 um
 ========  ========  ===========  ===========  ============  ===========
 
 Each cluster holds an inverter, a buffer, NAND2, NOR2, AOI21, OAI21 and
@@ -293,7 +303,8 @@ The spare instances are named ``spare_<n>_<role>``. A change cuts an input
 from its tie and connects it in metal, and a spare flop must also be
 connected to a clock net. Spare flops are on no scan chain.
 
-The ID register's bits 7:0 are the revision field, 0x01 in release 1.2.
+The ID register's bits 7:0 are the revision field, 0x01 in release 1.2 and
+in the present layout.
 Each bit is driven by one of the two tie cells of ``rev_bit[b].u_pair``,
 which stand side by side, so a metal revision moves the bit's connection to
 the other cell and software reads the new value from ID.

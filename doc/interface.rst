@@ -147,7 +147,7 @@ is not specified.
 ===========  ================  ==========================================================
 register     after core reset  changes
 ===========  ================  ==========================================================
-ID           constant          never (bits 7:0 are the revision, 0x01 in release 1.2)
+ID           constant          never (bits 7:0 are the revision, 0x01 in release 1.2 and after)
 STATUS       all bits clear    with the engine's state, result memory ready set when the
                                initialization ends
 CONFIG       constant          never
