@@ -29,7 +29,8 @@ After release 1.2 the spine's ``BATCHES_IN``, ``QUERIES_IN`` and
 STATUS bit 5 stays set until the last result beat of a batch is taken
 (interface, section Registers). The tile is unchanged, and the top was laid
 out again from the mended RTL. At this commit both levels give SIGNOFF PASS
-on their whole runs (R42 tile, R44 top). ID still reads 0x414E_4E01, so
+on their whole runs (R42 tile, R44 top) and on the release-flag runs of
+R45. ID still reads 0x414E_4E01, so
 software cannot tell this design from release 1.2 by reading ID. The views
 described here come from the layouts of R42 and R43, and the figures of
 earlier releases are named with their runs where they are kept for
